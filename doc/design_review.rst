@@ -1,0 +1,96 @@
+.. ----------------------------------------------------------------------------
+.. design_review.rst : faults found in the plan and their cover
+.. ----------------------------------------------------------------------------
+
+========================
+Sousel-CGH Design Review
+========================
+
+1. Result
+=========
+
+The plan was reviewed against the requirements by working concrete cases
+through it: ordinary operation, limits, errors and mode changes, and the
+budgets across boundaries and corners. Ordinary operation showed no serious
+fault. The rates, the stripe and hologram mappings, the lane stagger, the
+stage-0 ranges and the fit of the delay memories were recomputed and agree.
+A second pass over the plan found cases R-1 to R-5. Every finding held, and
+each was fixed in the specification before the RTL was written.
+
+The findings are listed below with the test or run that covers each. Bench
+runs are the ``+test=`` entries of ``designs/cgh.json``. A cover marked
+"layout" is a run of the layout milestone, not yet made.
+
+2. Findings
+===========
+
+The table gives the failing case, its severity, the fix and the cover.
+
+===== ====================================== ======== ========================================= ====================================
+Item  Failing case                           Severity Fix                                       Covered by
+===== ====================================== ======== ========================================= ====================================
+DR-1  At full rate a column pass takes       serious  Stripe 0 is fetched row by row as its     Bench run with slow and bursty read
+      524,288 cycles, so each late stripe             words are written. The column pipelines   responses (stall, early end, error
+      delays every later pass. Seven late             stall as a whole, so lateness costs only  bit), and the workload run's
+      stripes pushed the offset D past                its cycles. A guard ends the older pass   ``subframe_cycles``
+      8,192 + L - D, and row pass n+2 then            with ``STATUS.COL_DISCARD`` before its
+      overwrote rows of page n mod 2                  page is overwritten (spec 6.3, 6.4)
+      silently
+DR-2  One holding word per lane drops lane   serious  The interface states the longest          Bench runs with ``ctw_ready`` low
+      1's word after 15 cycles of                     ``ctw_ready`` low time (32 cycles), the   for the stated time (no loss) and
+      ``ctw_ready`` low, and a dropped last           queue holds 8 words, and a dropped word   beyond it (error bit, no hang,
+      word hangs the reader for ever                  counts as done (spec 5.5)                 next subframes right)
+DR-3  A frame mark at beat 300,000 with no   serious  The tap counts beats. A frame mark is     Bench run with an early and a late
+      gap passed the old rule. Rows 586 to            accepted only after exactly 524,288       frame mark, a missing row mark and
+      1,023 of the page were never written,           beats or a gap of at least L, a row mark  a short gap
+      and the column pass hung or read                only every 1,024 beats; a breaking
+      rows of subframe n-2                            subframe is discarded whole (spec 5.1)
+DR-4  ``ROW_SHIFT`` changed at a frame mark  serious  Every block carries a tag with its page,  Workload run (settings changed
+      scaled the last rows of the previous            ``ROW_SHIFT`` and subframe number, and    every subframe) and the run that
+      subframe, still in the row pipeline.            ``SEED`` commits as a pair on the write   writes ``SEED`` across a frame mark
+      A ``SEED`` written as two halves                of ``SEED_HI`` (spec 5.2, interface 5.2)
+      could be taken between them
+DR-5  A configuration register behind a      serious  The synchronized reset enters every       Reset runs with every enable low
+      clock gate enabled only by its write            clock gate's enable (spec 2)              from a random start, and the
+      strobe saw no edge during a minimum                                                       four-state simulation (layout
+      reset, and kept its power-up value                                                        milestone)
+DR-6  With the copies touching the pair's    serious  A margin of about 10 um on the west,      Electrical check of ``cgh_pair``
+      west, east and north edges, 262 pair            north and east, and the south strip,      (layout)
+      ports could only sit on the copies'             hold a buffer for every pair port
+      pins, with no buffer between
+DR-7  A hand-built trunk with the tree       serious  The tree builder builds the whole tree    Clock-tree run record with the
+      builder below it leaves gated leaves            from the pin. The project's script        project script's insertion and
+      45 to 65 ps late, 70 to 90 ps of skew           measures insertion, skew and the stream   skew at SS (layout)
+                                                      register skew
+DR-8  Each copy fed only from the south      serious  The joint level lays the chip's M8 and    ir check of ``cgh_pair`` and of
+      strip drops about 23 mV (3.3%)                  M9 grid over both copies, fed from M9     ``cgh`` (layout)
+                                                      pins
+DR-9  Two copies could use 430 ps each of    minor    A register at every stream pin,           Flat timing of ``cgh_pair`` at SS
+      their cycle at the joint, 860 ps                ``tgt_out_*`` output delay of 450 ps in   and FF and the skew script (layout)
+      against about 630 ps available; hold            the SDC, and stream-register skew
+      at FF failed by 13 ps at 60 ps skew             within 20 ps (spec 10)
+DR-10 Four stripe-buffer macros side by      minor    The stripe buffer takes the east 165 um,  The placed floorplan and the
+      side need about 163 um with their               the column region 75 um and the row       floorplan check in CI
+      channels, against 114 um for a third            region 100 um (spec 8)
+      of the width
+R-1   Subframe 1 stops after 100,000 beats,  serious  The page toggles only after a complete,   Malformed-stream run, truncated
+      subframe 2 reuses its parity and                valid subframe, and a stripe-0 fetch of   case: subframe 0's hologram whole
+      overwrites page 0 while column pass 0           a discarded subframe is restarted for     and right
+      still reads it                                  its successor (spec 6.1)
+R-2   Stripe 0 loaded 32 cycles late: the    serious  At a block boundary the pipelines stall   Run with stripe 0 late at the end
+      flush rule let 32 idle samples in,              once the next valid subframe's row pass   of a pass: both holograms right,
+      so the next column started off its              has ended, and idle samples enter only    ``subframe_cycles`` grows by the
+      block and two columns were wrong                in whole blocks (spec 6.2)                lateness only
+R-3   ``ctw_ready`` low 32, high 1, again:   serious  After each low period ``ctw_ready`` must  ``ctw_ready`` run at the contract's
+      the chip keeps the stated limit but             stay high at least 8 cycles, which bounds edge (low 32, high 8, repeated)
+      accepts a quarter of the words                  the queue at 6 words (interface 3.1)
+R-4   Lane 1's lag leaves 7,936 cycles to    serious  A half is released macro by macro, and    Run at the guaranteed read rate:
+      fill a stripe, against 8,192 at one             the chip guarantees one request in 7      ``subframe_cycles`` exactly 524,288
+      read in 8 cycles: every stripe late             cycles and 400 cycles of latency, so a
+                                                      row lands 2,160 cycles early (spec 5.6)
+R-5   After ``rst_n`` alone the core ran     serious  The register block resends the whole      Reset run: after ``rst_n`` alone the
+      on default ``COLOR`` while the                  configuration after ``rst_n`` and         next subframe uses the programmed
+      registers read back the programmed one          withholds ``cfg_ack`` until it is in;     color without reprogramming
+                                                      each reset and its length are specified
+                                                      (spec 7)
+===== ====================================== ======== ========================================= ====================================

@@ -1,0 +1,473 @@
+.. ----------------------------------------------------------------------------
+.. spec.rst : Sousel-CGH engine specification
+.. ----------------------------------------------------------------------------
+
+===============================
+Sousel-CGH Engine Specification
+===============================
+
+1. Function
+===========
+
+Sousel-CGH turns one color's 1,024 x 1,024 target amplitude image into a
+binary hologram by one-step phase retrieval. Every pixel gets a pseudo-random
+phase, the field is inverse-transformed along rows and written to the chip's
+field memory, read back in stripes of 16 columns, inverse-transformed along
+columns, and thresholded on the sign of the real part. The row pass of
+subframe n+1 runs while the column pass of subframe n runs.
+
+The engine is hardened as one ASAP7 macro (level ``cgh``, flat inside). The
+projector controller places three abutted copies, one for each laser color.
+The joint level ``cgh_pair`` holds two abutted copies for sign-off of the
+joint.
+
+The sizing parameter is ``LANES`` (1 or 2). One lane carries one sample a
+cycle through its own phase randomizer, row pipeline and column pipeline. The
+design is built at ``LANES = 2``.
+
+The main rates at ``LANES = 2`` follow from the image size and the clock.
+
+========================== ==========================================
+Figure                     Value
+========================== ==========================================
+Core clock                 1.45 GHz (689.6 ps)
+Beats per subframe         524,288 (1,048,576 at one lane)
+Subframe interval          524,288 cycles, 2,766 a second
+Three instances            8,297 subframes a second
+Field memory traffic       one 256-bit write and one 256-bit read
+                           every 8 cycles on average
+Hologram output            16,384 words of 64 bits a subframe,
+                           one word every 32 cycles on average
+========================== ==========================================
+
+2. Levels, Clocks, Resets and Modes
+===================================
+
+The names below are used by the sign-off limits and must not change.
+
+==================================== ===========================================
+Item                                 Name
+==================================== ===========================================
+Engine level                         ``cgh`` (``signoff/cgh.toml``)
+Joint level (copy 0 west, 1 east)    ``cgh_pair`` (``signoff/cgh_pair.toml``)
+Core clock, 1.45 GHz                 ``clk``
+Register clock, 200 MHz, async       ``cfg_clk``
+Resets, active low, async inputs     ``rst_n`` (core), ``cfg_rst_n`` (register)
+Modes                                ``func``, ``shift`` (both clocks 200 MHz)
+==================================== ===========================================
+
+Each reset input is synchronized by two flip-flops in its own domain and is
+then a synchronous reset, because ASAP7 scan flip-flops have no asynchronous
+reset. The synchronized reset also enters the enable of every clock gate, so
+that a gated register sees its reset edge. Datapath registers and delay lines
+carry no reset. The feedthrough registers of the target stream carry no reset
+either, so a reset of one instance never interrupts the stream to its
+neighbours.
+
+3. Arithmetic
+=============
+
+3.1 Notation
+------------
+
+Values are two's-complement integers. ``rhu(x, k)`` is ``floor(x / 2^k + 1/2)``,
+that is ``(x + 2^(k-1)) >>> k`` (round half up). ``sat(x, m)`` clamps x to
+``[-m, m]``.
+
+3.2 Phase randomizer
+--------------------
+
+Each lane has a 64-bit xorshift generator with shifts 13, 7 and 17
+(``x ^= x << 13; x ^= x >> 7; x ^= x << 17``), as in the qor_harness
+document, function ``next_state``. It is reseeded at every accepted frame
+mark and advances once a beat.
+
+- Seed of lane l in subframe F, where F is the 16-bit count of frame marks
+  accepted since ``rst_n`` before this one: ``s = SEED ^ {F[15:0], 47'b0, l}``.
+  If s is zero, the constant ``64'h9E3779B97F4A7C15`` is used instead, so the
+  generator never sticks at zero.
+- Beat t of the subframe (t = 0 is the frame-mark beat) uses ``x[t+1]``, where
+  ``x[0] = s`` and ``x[j+1] = xorshift(x[j])``. The phase is
+  ``phi = x[t+1][63:58]``.
+- The table gives ``C[phi] = round(127 cos(2 pi phi / 64))`` and
+  ``S[phi] = round(127 sin(2 pi phi / 64))``.
+- With the unsigned 8-bit amplitude A, ``I = rhu(A C[phi], 8)`` and
+  ``Q = rhu(A S[phi], 8)``. Both lie in [-127, 127], so every input to the
+  transforms is symmetric.
+
+3.3 Transform
+-------------
+
+Both passes use the same 1,024-point inverse DFT,
+``X[k] = (1/1024) sum_n x[n] exp(+j 2 pi n k / 1024)``, as a radix-2\ :sup:`2`
+decimation-in-frequency single-delay-feedback (SDF) pipeline with natural
+order in and bit-reversed order out. Output position p holds ``X[bitrev10(p)]``.
+
+There are five radix-2\ :sup:`2` stages m = 0 to 4. Stage m works on
+sub-blocks of ``M = 1024 / 4^m`` samples, in which a position is written
+``n = (M/2) n1 + (M/4) n2 + n3`` with n1 and n2 in {0, 1} and
+``0 <= n3 < M/4``. Each stage applies, in order:
+
+1. BF2I on the pairs (n, n + M/2): ``a' = rhu(a + b, 1)``, ``b' = rhu(a - b, 1)``,
+   with a the earlier sample.
+2. Multiplication by +j, ``(re, im) -> (-im, re)``, of every sample with
+   n1 = 1 and n2 = 1.
+3. BF2II on the pairs (n, n + M/4) within each half, rounded as BF2I.
+4. After stages 0 to 3 only, the twiddle multiplier. The sample at position n
+   is multiplied by ``W = exp(+j 2 pi e / M)`` with ``e = n3 (n1 + 2 n2)``.
+   The twiddle is quantized to 10 bits as ``Wr = round(511 cos)`` and
+   ``Wi = round(511 sin)``, and the products are exact.
+
+The first twiddle multiplier (after stage 0) places its product at twice the
+stage-0 scale: ``y = sat(rhu(p, 8), 511)``. Its inputs are at most 127 in
+magnitude, so ``|y| <= 127 sqrt(2) 511 / 256 = 359`` and the saturation never
+acts. The later multipliers give ``y = sat(rhu(p, 9), 511)``. Every position
+passes the multiplier, also where e = 0.
+
+Stage 0 carries 8-bit I and Q. Its halved sums and differences of symmetric
+values stay in [-127, 127], so the 512- and 256-sample delays of stage 0 hold
+8 bits without loss. A value of -128 at the input would let a halved
+difference reach +128, which is why every saturation in the design is
+symmetric. From the first twiddle output on, I and Q are 10 bits wide and stay
+in [-511, 511].
+
+3.4 Shift, saturation and threshold
+-----------------------------------
+
+A row output is stored as ``I8 = sat(I10 << ROW_SHIFT, 127)`` and likewise Q8,
+with ``ROW_SHIFT`` (0 to 7) taken from the row's own subframe tag. A hologram
+bit is 1 where the real part (I10) of the column output is zero or more.
+
+4. Data Mapping
+===============
+
+4.1 Target stream
+-----------------
+
+Beat k (0 to 1,023) of row pair p (0 to 511) carries, for color c and sample
+s, the amplitude of pixel (row 2p + s, column k) in ``tgt_in_amp[16c + 8s +: 8]``.
+Lane l takes sample l of the color selected by ``COLOR``. The beat index in
+the subframe is ``t = 1024 p + k``. At one lane the source sends one row per
+1,024 beats in sample 0.
+
+4.2 Field memory
+----------------
+
+Sixteen consecutive outputs of one row form one field word. Output position
+``16 s + i`` of row r goes to slot i (bits ``[16i +: 16]``, Q8 above I8) of the
+word at address ``{page, r[9:0], s[5:0]}``. Slot i of stripe s therefore holds
+field column ``bitrev10(16 s + i)``.
+
+4.3 Stripe buffer
+-----------------
+
+The stripe buffer holds two stripes in eight ``fakeram7_256x256`` macros,
+arranged as two halves of four. Row r of a stripe lies in macro ``r[9:8]`` of
+its half, at address ``r[7:0]``, as the field word read from memory.
+
+4.4 Hologram
+------------
+
+Column slot i of stripe s is hologram column ``c = bitrev10(16 s + i)``. The
+column transform's output position p holds row ``bitrev10(p)``. Word w of a
+column holds rows 64w to 64w + 63 (bit b is row 64w + b) and leaves at address
+``{c[9:0], w[3:0]}``.
+
+5. Units
+========
+
+The units follow the data flow from the west pins to the east. Each lane has
+its own phase randomizer, row pipeline and column pipeline.
+
+================== ============================================================
+Unit               Function
+================== ============================================================
+Target tap         3 register stages from the west pins through the die centre
+                   to the east pins (fixed latency of 3 cycles, no reset);
+                   beat counting, stream checks, subframe tags
+Phase randomizer   xorshift per lane, phase table, amplitude product
+Row pipeline       transform of section 3.3, memories of section 5.3
+Shift and saturate section 3.4, per lane
+Corner-turn writer one gather word per lane, queue of 8 words, field writes
+Corner-turn reader stripe fetches into the stripe buffer, at most 64 requests
+                   outstanding
+Stripe buffer      8 macros, slot selection (8:1 per lane), macro selection
+                   (8:1) into the column lanes' input registers
+Column pipeline    the same transform, fed from the stripe buffer
+Threshold          sign of the real part, 1,024-bit reorder register per lane,
+                   hologram port
+Register block     register file on ``cfg_clk``, handshake into ``clk``
+================== ============================================================
+
+5.1 Target tap and stream rules
+-------------------------------
+
+The tap registers the stream at the west pins, again at the die centre and at
+the east pins, so ``tgt_out_*`` repeats ``tgt_in_*`` exactly 3 cycles later in
+every instance, whatever the state of the engine. The engine reads the stream
+at the first register.
+
+The tap counts the beats of the subframe in progress. A beat is a cycle with
+``tgt_in_valid`` high. The rules are these:
+
+- A frame mark (``tgt_in_frame``) is accepted only on the beat right after the
+  524,288th beat of a subframe with no gap, or after a gap of at least L cycles
+  with no beat (L is given in section 5.4).
+- Within a subframe the beats are contiguous, and ``tgt_in_row`` is high
+  exactly on beats whose index is a multiple of 1,024.
+- After ``rst_n``, the gap counter starts at zero, and no frame mark is accepted
+  before the configuration has been received from the register block
+  (section 7).
+
+A subframe that breaks a rule (a frame mark or a row mark in the wrong beat, a
+missing row mark, a gap inside it) is discarded whole at the beat that breaks
+the rule, and ``STATUS.STREAM`` is set. A frame mark that is not accepted, and
+every beat that belongs to no accepted subframe, is ignored, and such beats set
+``STATUS.STREAM`` as well. A discarded subframe gets no column pass. Its words
+already in the row pipeline are still written to the field memory, on its page,
+which its successor reuses (section 6.1).
+
+At an accepted frame mark the tap takes ``COLOR``, ``ROW_SHIFT`` and ``SEED``
+from the values last received from the register block, and gives the subframe
+its page, its 2-bit subframe number and its count F.
+
+5.2 Subframe tags
+-----------------
+
+Every block of 1,024 samples in the pipelines carries a tag. A stage that uses
+a per-subframe setting takes it from the tag of the block in hand, so the tail
+of subframe n, still in the row pipeline when subframe n+1 starts, keeps the
+settings of subframe n. The row tag holds a valid bit, the subframe number, the
+page, ``ROW_SHIFT`` and the row number. The column tag holds a valid bit, the
+hologram column and a first-column mark.
+
+5.3 Transform pipeline
+----------------------
+
+A block enters at position 0 and a new block starts every 1,024 samples.
+Tags are carried with the block's first sample, not through the delay
+memories. Each pipeline holds the delays below.
+
+============================ ======== ======= ==============================
+Delay                        Samples  Width   Held in
+============================ ======== ======= ==============================
+Stage 0, BF2I                512      16 bits ``fakeregfile_128x64``, 4 a word
+Stage 0, BF2II               256      16 bits ``fakeregfile_64x64``, 4 a word
+Stages 1 to 4                128 to 1 20 bits flip-flop shift registers
+============================ ======== ======= ==============================
+
+The memory part of a memory delay is shortened by the latency of its gather,
+read and scatter registers, so every delay is exact in enabled cycles. The
+twiddle multipliers are pipelined so that no register stage holds more than
+one 10 x 10 partial-product reduction.
+
+The row pipelines run in every cycle. The column pipelines, the stripe buffer
+reads and the threshold advance together under one enable, through their
+clock gates, and stall as a whole (section 6.3).
+
+5.4 Row pipeline latency L
+--------------------------
+
+L is 1,152 cycles. It bounds the time from a beat at the west pins to the
+moment its last transform output has entered the writer's gather register,
+which is 1,100 cycles at most in the RTL. A stream gap between subframes that
+don't follow back to back must be at least L.
+
+5.5 Corner-turn writer
+----------------------
+
+Each lane gathers 16 consecutive outputs of its row into one word. Both lanes
+finish a word in the same cycle, every 16 cycles, and put it into a shared
+queue of 8 words (lane 0 first). The queue drives ``ctw_*``. The chip may hold
+``ctw_ready`` low for at most 32 consecutive cycles, and must then hold it high
+for at least 8 cycles. A stall of S cycles needs at most ``S/8 + 2`` entries,
+and under this rule the queue never holds more than 6. A word that finds the
+queue full is dropped, and ``STATUS.CTW_DROP`` is set, because the stream
+cannot be stalled. The writer counts a word as done when it is accepted or
+dropped, so a drop never hangs the engine.
+
+5.6 Corner-turn reader and stripe buffer
+----------------------------------------
+
+The reader fetches the stripes of each subframe in order, 0 to 63, each into
+the stripe-buffer half that the column pass does not drain, rows 0 to 1,023 in
+order. Stripe 0 of a subframe is fetched row by row, each row once its stripe-0
+word is done at the writer, so it loads at the normal rate while the row pass
+runs. A macro of a half is released as soon as the later lane has read its
+rows of the last column pair of the stripe, so the next stripe's fill starts
+512 cycles before the drain of the stripe ends. A fill write has priority over
+a drain read of the same macro, and the column pipelines stall for that cycle.
+
+The chip guarantees, while ``ctr_req_valid`` is high, at least one request
+accepted in every 7 cycles, and a response within 400 cycles of acceptance.
+The fill of stripe s + 1 then ends by ``7 x 1,024 + 400 = 7,568`` cycles after
+it starts, and row r is needed ``8,704 + r`` cycles after the start, so no
+stripe after the first is ever late.
+
+5.7 Column pass
+---------------
+
+The column pass takes 8 column pairs a stripe. For pair p, lane l takes slot
+2p + l and reads rows 0 to 1,023 in order. Lane 1 runs exactly 256 enabled
+cycles behind lane 0, so the two lanes read different macros in every cycle and
+their hologram words leave at different times. Lane l only takes slots of
+parity l, so its slot selection is 8:1.
+
+Word w of a column is complete at output position ``1008 + bitrev4(w)`` and
+is overwritten from position ``1024 + bitrev4(w)`` of the next column, so the
+16 words of a column leave in 16 consecutive enabled cycles, at most one a
+cycle on the hologram port. Columns leave in the order of the stripes and
+pairs, with their addresses on the port.
+
+6. Scheduling and Hazards
+=========================
+
+6.1 Pages
+---------
+
+Row pass n writes page P(n). The page toggles only after a complete, valid
+subframe, so the successor of a discarded subframe reuses its page and never
+overwrites the page that an older, good subframe is still reading. A stripe-0
+fetch begun for a subframe that is then discarded is restarted for its
+successor, and responses to requests made for it are not written.
+
+6.2 Start of a column pass
+--------------------------
+
+The column pass of subframe n may start when its row pass has ended (every word
+done at the writer) and its stripe 0 is fully loaded. The column pipelines
+decide only at a block boundary of lane 0, in this order:
+
+1. If a pass is running, its next column starts, as soon as its rows are
+   loaded (section 6.3).
+2. If the next valid subframe's stripe 0 is loaded, its pass starts.
+3. If the next valid subframe's row pass has ended, the pipelines stall until
+   its stripe 0 is loaded, which costs only the lateness.
+4. Otherwise, while the pipelines still hold samples of a pass, they run on
+   with idle blocks of exactly 1,024 samples until flushed, and then stall.
+
+Idle samples therefore enter only in whole blocks, and a column never starts
+off the 1,024-sample block of the delay lines.
+
+6.3 Stalls
+----------
+
+The column pipelines stall as a whole in any cycle in which lane 0 would read a
+row that is not yet loaded, and in any cycle in which a fill write uses a macro
+that either lane reads. With contiguous subframes the column pass has no slack
+(524,288 cycles of work each 524,288 cycles), so every stall adds to the offset
+D between the end of a row pass and the start of its column pass.
+
+6.4 Page overwrite guard
+------------------------
+
+The row pass of subframe n+2 writes the page of subframe n again from its first
+row pair. When the writer takes the first word of a subframe for page P while
+the reader has not yet requested every row of page P for an older subframe, the
+older subframe's column pass ends at its next block boundary, its remaining
+columns are not output, and ``STATUS.COL_DISCARD`` is set. The reader fetches
+stripe 63 during the drain of stripe 62, which ends ``8,192 + L - D`` cycles
+before that first write, so the guard acts only after D has grown by about
+8,000 cycles through late responses.
+
+7. Resets
+=========
+
+Each reset clears only its own domain. No port accepts a transfer while the
+logic behind it is in reset: ``ctw_valid``, ``ctr_req_valid`` and
+``holo_valid`` are low, stream beats and read responses are ignored while
+``rst_n`` is low, and ``cfg_ack`` stays low while ``cfg_rst_n`` is low. Both
+clocks must run during either reset.
+
+================== ================================ ==========================
+Reset              Minimum length                   Reason
+================== ================================ ==========================
+``rst_n``          32 ``clk`` cycles and 4          two synchronizer stages, one
+                   ``cfg_clk`` cycles               reset cycle, and the register
+                                                    block's view of it through a
+                                                    ``cfg_clk`` synchronizer
+``cfg_rst_n``      4 ``cfg_clk`` cycles and 8       two synchronizer stages, and
+                   ``clk`` cycles                   the core's view of it
+================== ================================ ==========================
+
+A reset of ``rst_n`` alone clears the tap, the pipelines' control, the writer,
+the reader, the column control and the status bits, and forgets all
+outstanding reads. The chip's field memory interface is reset with it and
+returns no response to a request accepted before it. The stream feedthrough
+goes on. When the reset ends, the register block resends the whole
+configuration (``COLOR``, ``ROW_SHIFT``, ``SEED``), and the tap accepts no frame
+mark before it has arrived. ``cfg_ack`` is withheld until the resend is done,
+so the configuration read back is always the one the core will use.
+
+A reset of ``cfg_rst_n`` alone sets the registers to their defaults and
+restarts both sides of the handshake. The core keeps running on its settings,
+and the register block then sends the defaults, which the core takes at the
+next frame mark. The status bits, which live in the core domain, survive it.
+
+8. Floorplan
+============
+
+The outline is a rectangle 1.8 times as wide as tall, at 62% utilization
+counted as standard cells plus macros over the core. With the estimate of about
+16,000 um\ :sup:`2` of cells and the 24,404 um\ :sup:`2` of macros the core is
+``40,404 / 0.62 = 65,168 um2``, about 343 x 190 um. The outline is fixed at RTL
+freeze from the measured cell area.
+
+The 16 macros are listed below.
+
+====================== ===== ============== ======== ==================
+Macro                  Count Size (um)      Access   Use
+====================== ===== ============== ======== ==================
+``fakeram7_256x256``   8     33.25 x 84.0   218 ps   stripe buffer
+``fakeregfile_128x64`` 4     8.36 x 33.6    218 ps   512-sample delays
+``fakeregfile_64x64``  4     8.36 x 28.0    218 ps   256-sample delays
+====================== ===== ============== ======== ==================
+
+All three have one typical-only Liberty view. Sign-off derates them by 10%, so
+218 ps counts as 240 ps, and every figure that rests on them is an estimate.
+
+The regions follow the data flow from west to east. The tap and the phase
+randomizers sit at the west pins. The two row pipelines with their four
+two-port macros fill the west 100 um, and the writer sits south-west near the
+``ctw`` pins. The column pipelines with their four two-port macros, the
+threshold and the ``holo`` pins take the next 75 um. The stripe buffer takes
+the east 165 um, four macros wide (133 um) and two high (168 um), with the
+reader at the south-east near the ``ctr`` pins. The macros form facing pairs,
+one of each pair mirrored so that both pin edges face one vertical channel,
+and each channel holds the slot selection for its four macros. The macro
+selection sits between the two channels, beside the column pipelines' input
+registers. The macros block M1 to M4 only, so the stream and the grid cross
+them on M5 to M7. The register block and the clock entry are at south centre.
+
+9. Clock, Power and Test
+========================
+
+The clock enters at south centre. The tree builder builds the whole tree from
+the pin, so that gated and free branches are balanced, with the macros' clock
+pins on the register tree. Insertion must stay within 380 ps at SS, skew within
+60 ps, and the skew between the west and east stream registers within 20 ps.
+
+Signals route on M1 to M7. The grid runs up to M7, with its pins on M7 for the
+chip's M8 and M9 grid. Static drop is shared as 1% for ``cgh`` and 2% for
+``cgh_pair``, with 3.0 mW for each 256x256 macro and 1.0 mW for each two-port
+macro.
+
+Full scan replaces every flip-flop. Sixteen chains serve ``clk`` and one serves
+``cfg_clk``. Clock gates are ASAP7 ICG cells with their test enable on
+``scan_en``. SLVT cells are at most 25% of all cells, and the twiddle
+multipliers and the stripe read path are the first to use them.
+
+10. Timing Budgets
+==================
+
+The stripe read path is the hardest. From the macro clock, 240 ps of derated
+access, the 8:1 slot selection, at most 80 um of wire, the 8:1 macro selection
+and the setup of the lane register must fit ``689.6 - 20`` ps less 5% OCV,
+which leaves about 350 ps for selection and wire.
+
+The tap's two half-width segments are about 170 um each, and a register sits at
+every stream pin. Across the abutted joint one copy's output path and the next
+copy's input path share one cycle. The SDC therefore holds ``tgt_out_*`` to an
+output delay of 450 ps, stricter than the 240 ps budget, and keeps the 240 ps
+input budget of ``tgt_in_*``. Hold across the joint at FF rests on the 20 ps
+skew between the stream registers.
