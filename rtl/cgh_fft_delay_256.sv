@@ -1,0 +1,46 @@
+// ----------------------------------------------------------------------------
+// cgh_fft_delay_256.sv : 256-sample delay in a 64x64 register file
+// ----------------------------------------------------------------------------
+module cgh_fft_delay_256 (
+  input  logic        clk,
+  input  logic        rst,
+  input  logic        en,
+  input  logic [15:0] data_in,
+  output logic [15:0] data_out
+);
+
+  logic              read_enable;
+  logic [5:0]        read_address;
+  logic [63:0]       read_data;
+  logic              write_enable;
+  logic [5:0]        write_address;
+  logic [63:0]       write_data;
+
+  cgh_sample_delay_ram #(
+    .ADDR_W (6)
+  ) u_schedule (
+    .clk           (clk),
+    .rst           (rst),
+    .en            (en),
+    .data_in       (data_in),
+    .data_out      (data_out),
+    .read_enable   (read_enable),
+    .read_address  (read_address),
+    .read_data     (read_data),
+    .write_enable  (write_enable),
+    .write_address (write_address),
+    .write_data    (write_data)
+  );
+
+  cgh_regfile_64x64 u_mem (
+    .clk           (clk),
+    .read_enable   (read_enable),
+    .read_address  (read_address),
+    .read_data     (read_data),
+    .write_enable  (write_enable),
+    .write_address (write_address),
+    .write_data    (write_data),
+    .write_mask    ({64{1'b1}})
+  );
+
+endmodule
