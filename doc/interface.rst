@@ -124,7 +124,8 @@ A word leaves in each cycle with ``holo_valid`` high. There is no backpressure.
 hologram bit of row 64 word + b in that column (1 where the real part is zero
 or more). ``holo_frame`` is high with the first word of each subframe's
 hologram (column ``bitrev10(0) = 0``, word 0). The 16 words of a column leave
-in 16 consecutive cycles, in the word order 0, 8, 4, 12, 2, 10, 6, 14, 1, 9,
+in 16 consecutive cycles (with gaps only where the column pipelines stall for a
+memory slower than its contract), in the word order 0, 8, 4, 12, 2, 10, 6, 14, 1, 9,
 5, 13, 3, 11, 7, 15 (``bitrev4`` of the cycle). Two columns of one pair leave
 256 cycles apart, and the pairs and stripes leave in order, so a subframe's
 16,384 words take about 524,288 cycles. A subframe whose column pass ends early

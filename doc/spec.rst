@@ -138,6 +138,13 @@ A row output is stored as ``I8 = sat(I10 << ROW_SHIFT, 127)`` and likewise Q8,
 with ``ROW_SHIFT`` (0 to 7) taken from the row's own subframe tag. A hologram
 bit is 1 where the real part (I10) of the column output is zero or more.
 
+The column outputs are small, so rounding shapes the hologram. In the model's
+run of the workload case (``tests/cases/workload.json``) at ``ROW_SHIFT`` 3 the
+column outputs have a standard deviation of about 1.8 LSB, 22% of them are
+exactly 0 and about 72% of the bits are 1. At ``ROW_SHIFT`` 5 the deviation is
+6.2 LSB and 59% of the bits are 1, with 29% of the row outputs saturated. The
+shift must therefore be chosen for each target's statistics.
+
 4. Data Mapping
 ===============
 
@@ -221,7 +228,10 @@ The tap counts the beats of the subframe in progress. A beat is a cycle with
 
 A subframe that breaks a rule (a frame mark or a row mark in the wrong beat, a
 missing row mark, a gap inside it) is discarded whole at the beat that breaks
-the rule, and ``STATUS.STREAM`` is set. A frame mark that is not accepted, and
+the rule, and ``STATUS.STREAM`` is set. A frame mark without a row mark on the
+same beat is not accepted. A subframe followed by more beats with no frame mark
+is complete at its 524,288th beat and keeps its hologram, and the extra beats
+set ``STATUS.STREAM``. A frame mark that is not accepted, and
 every beat that belongs to no accepted subframe, is ignored, and such beats set
 ``STATUS.STREAM`` as well. A discarded subframe gets no column pass. Its words
 already in the row pipeline are still written to the field memory, on its page,
@@ -229,7 +239,10 @@ which its successor reuses (section 6.1).
 
 At an accepted frame mark the tap takes ``COLOR``, ``ROW_SHIFT`` and ``SEED``
 from the values last received from the register block, and gives the subframe
-its page, its 2-bit subframe number and its count F.
+its page, its 2-bit subframe number (F mod 4) and its count F. The
+generators step in every cycle and are reloaded at each accepted frame mark,
+which gives the sequence of section 3.2 because the beats of a subframe are
+contiguous.
 
 5.2 Subframe tags
 -----------------
@@ -314,10 +327,12 @@ their hologram words leave at different times. Lane l only takes slots of
 parity l, so its slot selection is 8:1.
 
 Word w of a column is complete at output position ``1008 + bitrev4(w)`` and
-is overwritten from position ``1024 + bitrev4(w)`` of the next column, so the
-16 words of a column leave in 16 consecutive enabled cycles, at most one a
-cycle on the hologram port. Columns leave in the order of the stripes and
-pairs, with their addresses on the port.
+is overwritten from position ``1024 + bitrev4(w)`` of the next column. The
+threshold copies the 1,024 bits at the end of the column and sends the 16
+words during output positions 0 to 15 of the next block, in 16 consecutive
+enabled cycles, at most one a cycle on the hologram port. Columns leave in the
+order of the stripes and pairs, with their addresses on the port, and the last
+column of a pass leaves during the following idle block.
 
 6. Scheduling and Hazards
 =========================
@@ -335,7 +350,10 @@ successor, and responses to requests made for it are not written.
 --------------------------
 
 The column pass of subframe n may start when its row pass has ended (every word
-done at the writer) and its stripe 0 is fully loaded. The column pipelines
+done at the writer) and its stripe 0 is fully loaded. Stripes 1 to 63 are
+fetched only after the row pass has ended. The column control tracks at most
+four subframes, and a subframe accepted while four are held gets no column
+pass, which cannot happen with a stream that follows the rules. The column pipelines
 decide only at a block boundary of lane 0, in this order:
 
 1. If a pass is running, its next column starts, as soon as its rows are
@@ -364,8 +382,9 @@ D between the end of a row pass and the start of its column pass.
 The row pass of subframe n+2 writes the page of subframe n again from its first
 row pair. When the writer takes the first word of a subframe for page P while
 the reader has not yet requested every row of page P for an older subframe, the
-older subframe's column pass ends at its next block boundary, its remaining
-columns are not output, and ``STATUS.COL_DISCARD`` is set. The reader fetches
+older subframe's column pass ends at once. The columns then in the column
+pipelines and all later columns of that pass are not output, its outstanding
+read responses are not written, and ``STATUS.COL_DISCARD`` is set. The reader fetches
 stripe 63 during the drain of stripe 62, which ends ``8,192 + L - D`` cycles
 before that first write, so the guard acts only after D has grown by about
 8,000 cycles through late responses.
@@ -373,7 +392,10 @@ before that first write, so the guard acts only after D has grown by about
 7. Resets
 =========
 
-Each reset clears only its own domain. No port accepts a transfer while the
+Each reset clears only its own domain. A reset takes effect two cycles of its
+clock after its pin falls, because the raw reset reaches only the
+synchronizers, and ends two cycles after the pin rises. No port accepts a
+transfer while the
 logic behind it is in reset: ``ctw_valid``, ``ctr_req_valid`` and
 ``holo_valid`` are low, stream beats and read responses are ignored while
 ``rst_n`` is low, and ``cfg_ack`` stays low while ``cfg_rst_n`` is low. Both
@@ -400,9 +422,9 @@ mark before it has arrived. ``cfg_ack`` is withheld until the resend is done,
 so the configuration read back is always the one the core will use.
 
 A reset of ``cfg_rst_n`` alone sets the registers to their defaults and
-restarts both sides of the handshake. The core keeps running on its settings,
-and the register block then sends the defaults, which the core takes at the
-next frame mark. The status bits, which live in the core domain, survive it.
+restarts both sides of the handshake. The core keeps running on its settings
+and loads the defaults into its held copy as soon as it sees the reset, so it
+takes them at the next frame mark. The status bits, which live in the core domain, survive it.
 
 8. Floorplan
 ============
