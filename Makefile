@@ -1,0 +1,115 @@
+# ----------------------------------------------------------------------------
+# Makefile : engine build from RTL to placed layout
+# ----------------------------------------------------------------------------
+include tools/tools.mk
+
+DESIGN       := cgh
+DESIGN_JSON  := designs/$(DESIGN).json
+BUILD        := build/$(DESIGN)
+FLOW_HOME    ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+
+# Flattened names join levels with this separator, as the constraints expect
+HIER_SEPARATOR    := .
+DESIGN_PARAMETERS := LANES=2
+
+json = $(shell python3 -c 'import json, sys; d = json.load(open("$(DESIGN_JSON)")); print(" ".join($(1)))')
+RTL_FILES   := $(call json,d["files"])
+MACRO_CELLS := $(call json,m["name"] for m in d["macros"])
+
+SDC_FUNC     := constraints/$(DESIGN)_func.sdc
+SDC_FILES    := $(wildcard constraints/$(DESIGN)_*.sdc)
+SIGNOFF_SDC  := /opt/signoff
+
+# Cells of the kit that no step may use
+DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7*
+
+FLOW_SETUP   := flow/settings.tcl flow/setup.tcl $(SDC_FILES) $(TOOL_FILES)
+
+export PLATFORM_DIR HIER_SEPARATOR DESIGN_PARAMETERS RTL_FILES MACRO_CELLS
+export SDC_FUNC DONT_USE_CELLS SYNTH_THREADS SYNTH_VTS SYNTH_EFFORT
+export DESIGN_TOP := $(DESIGN)
+export FLOW_DIR   := flow
+export SETUP_HOOK := $(PNR_HOOK)
+export SIGNOFF_SDC_DIR := $(SIGNOFF_SDC)
+
+.PHONY: all synth floorplan place picture clean FORCE
+.DELETE_ON_ERROR:
+
+all: place picture
+
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+# A stamp holds the checksums of a stage's inputs and settings. It is written
+# again only when they change, so make redoes a stage for a change of content
+# and never for a touched file.
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo '$(2)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $(@D) inputs changed"; fi
+endef
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+SYNTH_DIR := $(BUILD)/synth
+
+$(SYNTH_DIR)/inputs.sha256: FORCE
+	$(call stamp,$(DESIGN_JSON) $(RTL_FILES) $(SDC_FILES) $(TOOL_FILES),$(SYNTH_VTS) $(SYNTH_EFFORT) $(DONT_USE_CELLS) $(DESIGN_PARAMETERS) $(MACRO_CELLS))
+
+$(SYNTH_DIR)/$(DESIGN).v: $(SYNTH_DIR)/inputs.sha256
+	find $(SYNTH_DIR) -mindepth 1 -not -name inputs.sha256 -delete
+	SYNTH_DIR=$(SYNTH_DIR) $(SYNTH) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	@cat $(SYNTH_DIR)/summary.rpt
+
+synth: $(SYNTH_DIR)/$(DESIGN).v
+
+# ----------------------------------------------------------------------------
+# Layout stages
+# ----------------------------------------------------------------------------
+# Each stage starts from the database of the one before and writes its own
+# database and DEF into a folder of its name.
+FLOORPLAN_DIR := $(BUILD)/floorplan
+PLACE_DIR     := $(BUILD)/place
+PICTURE_DIR   := $(BUILD)/picture
+
+define layout_stage
+	find $(@D) -mindepth 1 -not -name inputs.sha256 -delete
+	STAGE_DIR=$(@D) STAGE_INPUT=$(2) $(PNR) -log $(@D)/$(1).log $(FLOW_DIR)/$(1).tcl > /dev/null 2>&1 \
+	    || { grep -E 'ERROR|Error' $(@D)/$(1).log | tail -5; exit 1; }
+endef
+
+$(FLOORPLAN_DIR)/inputs.sha256: $(SYNTH_DIR)/$(DESIGN).v FORCE
+	$(call stamp,$< $(FLOW_SETUP) flow/floorplan.tcl flow/pdn.tcl flow/scan.tcl,$(DONT_USE_CELLS))
+
+$(FLOORPLAN_DIR)/floorplan.odb: $(FLOORPLAN_DIR)/inputs.sha256
+	$(call layout_stage,floorplan,$(SYNTH_DIR)/$(DESIGN).v)
+	@cat $(FLOORPLAN_DIR)/outline.rpt
+
+$(PLACE_DIR)/inputs.sha256: $(FLOORPLAN_DIR)/floorplan.odb FORCE
+	$(call stamp,$< $(FLOW_SETUP) flow/place.tcl flow/scan.tcl flow/report.tcl,$(DONT_USE_CELLS))
+
+$(PLACE_DIR)/place.odb: $(PLACE_DIR)/inputs.sha256
+	$(call layout_stage,place,$(FLOORPLAN_DIR)/floorplan.odb)
+	@cat $(PLACE_DIR)/summary.rpt
+
+$(PICTURE_DIR)/inputs.sha256: $(PLACE_DIR)/place.odb FORCE
+	$(call stamp,$(PLACE_DIR)/place.def flow/picture.tcl,)
+
+$(PICTURE_DIR)/place.png: $(PICTURE_DIR)/inputs.sha256
+	find $(@D) -mindepth 1 -not -name inputs.sha256 -delete
+	PICTURE_DEF=$(PLACE_DIR)/place.def PICTURE_PNG=$(abspath $@) $(VIEW) $(FLOW_DIR)/picture.tcl > $(@D)/picture.log 2>&1
+	@test -s $@
+
+floorplan: $(FLOORPLAN_DIR)/floorplan.odb
+place:     $(PLACE_DIR)/place.odb
+picture:   $(PICTURE_DIR)/place.png
+
+clean:
+	rm -rf $(BUILD)
+
+FORCE:
+
+# Steps of other parts of the project, such as continuous integration
+-include $(wildcard mk/*.mk)
