@@ -21,9 +21,13 @@ module fakeregfile_64x64 (
     end
   end
 
+  // Read data is valid only in the cycle after a read, as in the kit's model
+  // of its register files, so an idle cycle leaves the output unknown.
   always_ff @(posedge rclk) begin
     if (ren_in) begin
       rdata_out <= memory[raddr_in];
+    end else begin
+      rdata_out <= 'x;
     end
   end
 
