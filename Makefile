@@ -95,12 +95,13 @@ $(PLACE_DIR)/place.odb: $(PLACE_DIR)/inputs.sha256
 	@cat $(PLACE_DIR)/summary.rpt
 
 $(PICTURE_DIR)/inputs.sha256: $(PLACE_DIR)/place.odb FORCE
-	$(call stamp,$(PLACE_DIR)/place.def flow/picture.tcl,)
+	$(call stamp,$(PLACE_DIR)/place.def flow/picture.tcl scripts/png_shrink.py,)
 
 $(PICTURE_DIR)/place.png: $(PICTURE_DIR)/inputs.sha256
 	find $(@D) -mindepth 1 -not -name inputs.sha256 -delete
 	PICTURE_DEF=$(PLACE_DIR)/place.def PICTURE_PNG=$(abspath $@) $(VIEW) $(FLOW_DIR)/picture.tcl > $(@D)/picture.log 2>&1
 	@test -s $@
+	python3 scripts/png_shrink.py $@ $(@D)/place_small.png 3
 
 floorplan: $(FLOORPLAN_DIR)/floorplan.odb
 place:     $(PLACE_DIR)/place.odb

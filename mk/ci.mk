@@ -1,0 +1,108 @@
+# ----------------------------------------------------------------------------
+# ci.mk : continuous integration steps of the engine
+# ----------------------------------------------------------------------------
+SIGNOFF_CONFIG ?= signoff/cgh.toml
+PLACED_DEF     ?= build/cgh/place/place.def
+FLOORPLAN_DEF  ?= build/cgh/floorplan/floorplan.def
+CI_DIR         ?= build/ci
+CI_CORES       ?= 8
+
+# Mutants run from the first landing whose testbench passes
+CI_MUTANTS     ?= yes
+
+CI_MAKE  = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
+
+CI_STEPS := ci-lock ci-function $(if $(filter yes,$(CI_MUTANTS)),ci-mutants) \
+            ci-model ci-units ci-place ci-early ci-floorplan ci-eqcheck
+
+.PHONY: ci $(CI_STEPS) check-floorplan check-floorplan-negative
+
+ci ci-% check-floorplan check-floorplan-negative: SHELL := /bin/bash
+
+# ----------------------------------------------------------------------------
+# Steps
+# ----------------------------------------------------------------------------
+# Every step runs, so that one report shows all that failed
+ci:
+	@mkdir -p $(CI_DIR); passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	    echo "==== $$step"; \
+	    if $(CI_MAKE) $$step; then \
+	        passed=$$((passed + 1)); echo "==== $$step passed"; \
+	    else \
+	        failed=$$((failed + 1)); echo "==== $$step FAILED"; \
+	    fi; \
+	done; \
+	echo "$$passed passed, $$failed failed$(if $(filter yes,$(CI_MUTANTS)),,$(comma) 1 skipped)" \
+	    | tee $(CI_DIR)/summary.txt; \
+	[ $$failed -eq 0 ]
+
+comma := ,
+
+# A run passes with SIGNOFF PASS, OPEN (every miss on signoff/pending) or
+# PARTIAL (checks left out), and fails with FAIL or ERROR
+define signoff_step
+	@mkdir -p $(CI_DIR)
+	signoff run -j $(CI_CORES) $(SIGNOFF_CONFIG) $(1) 2>&1 | tee $(CI_DIR)/$(2).log; \
+	status=$${PIPESTATUS[0]}; \
+	grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL) ' $(CI_DIR)/$(2).log && [ $$status -eq 0 ]
+endef
+
+ci-lock:
+	signoff lock
+
+ci-function:
+	$(call signoff_step,--only lock$(comma)design$(comma)bench,function)
+
+ci-mutants:
+	$(call signoff_step,--only mutants,mutants)
+
+ci-model:
+	$(CI_MAKE) check-model check-cases
+
+ci-units:
+	$(CI_MAKE) check-units
+
+ci-place:
+	$(CI_MAKE) place picture
+
+ci-early:
+	$(call signoff_step,--early $(PLACED_DEF),early)
+
+ci-floorplan: check-floorplan check-floorplan-negative
+
+ci-eqcheck:
+	$(CI_MAKE) eqcheck
+
+# ----------------------------------------------------------------------------
+# Floorplan and scan targets
+# ----------------------------------------------------------------------------
+FLOORPLAN_CHECK = PLACED_DEF=$(1) FLOORPLAN_DEF=$(FLOORPLAN_DEF) \
+	openroad -threads 4 -no_init -no_splash -exit scripts/check_floorplan.tcl
+
+check-floorplan:
+	@mkdir -p $(CI_DIR)
+	$(call FLOORPLAN_CHECK,$(PLACED_DEF)) > $(CI_DIR)/floorplan.log 2>&1; \
+	status=$$?; grep -Ev '^\[INFO ' $(CI_DIR)/floorplan.log; [ $$status -eq 0 ]
+
+# Each broken copy of the placed DEF must fail its rule, which the placed DEF
+# itself passes
+NEGATIVE_DIR = $(CI_DIR)/floorplan_negative
+
+check-floorplan-negative:
+	@mkdir -p $(NEGATIVE_DIR)
+	$(call FLOORPLAN_CHECK,$(PLACED_DEF)) > $(NEGATIVE_DIR)/good.log 2>&1 || true
+	@for case in pin:pins macro:macros; do \
+	    name=$${case%%:*}; rule=$${case##*:}; \
+	    python3 tests/floorplan/bad_def.py $$name $(PLACED_DEF) $(NEGATIVE_DIR)/$$name.def || exit 1; \
+	    $(call FLOORPLAN_CHECK,$(NEGATIVE_DIR)/$$name.def) > $(NEGATIVE_DIR)/$$name.log 2>&1; \
+	    status=$$?; \
+	    grep -E -A2 "^(PASS|FAIL|OPEN) +$$rule " $(NEGATIVE_DIR)/$$name.log; \
+	    if ! grep -Eq "^PASS +$$rule " $(NEGATIVE_DIR)/good.log; then \
+	        echo "check-floorplan-negative: $$rule does not pass on $(PLACED_DEF) itself"; exit 1; \
+	    fi; \
+	    if [ $$status -eq 0 ] || ! grep -Eq "^FAIL +$$rule " $(NEGATIVE_DIR)/$$name.log; then \
+	        echo "check-floorplan-negative: the $$name case did not fail $$rule"; exit 1; \
+	    fi; \
+	    echo "check-floorplan-negative: the $$name case fails $$rule, as it must"; \
+	done
