@@ -114,3 +114,4 @@ FORCE:
 
 # Steps of other parts of the project, such as continuous integration
 -include $(wildcard mk/*.mk)
+include tools/sim.mk

@@ -13,7 +13,7 @@ CI_MUTANTS     ?= yes
 CI_MAKE  = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
 CI_STEPS := ci-lock ci-function $(if $(filter yes,$(CI_MUTANTS)),ci-mutants) \
-            ci-model ci-units ci-place ci-early ci-floorplan ci-eqcheck
+            ci-model ci-units ci-xprop ci-place ci-early ci-floorplan ci-eqcheck
 
 .PHONY: ci $(CI_STEPS) check-floorplan check-floorplan-negative
 
@@ -62,6 +62,9 @@ ci-model:
 
 ci-units:
 	$(CI_MAKE) check-units
+
+ci-xprop:
+	$(CI_MAKE) check-xprop check-xprop-negative
 
 ci-place:
 	$(CI_MAKE) place picture
