@@ -115,3 +115,4 @@ FORCE:
 # Steps of other parts of the project, such as continuous integration
 -include $(wildcard mk/*.mk)
 include tools/sim.mk
+include tools/equiv.mk

@@ -13,7 +13,7 @@ CI_MUTANTS     ?= yes
 CI_MAKE  = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
 CI_STEPS := ci-lock ci-function $(if $(filter yes,$(CI_MUTANTS)),ci-mutants) \
-            ci-model ci-units ci-xprop ci-place ci-early ci-floorplan ci-eqcheck
+            ci-model ci-units ci-xprop ci-place ci-early ci-floorplan ci-equiv
 
 .PHONY: ci $(CI_STEPS) check-floorplan check-floorplan-negative
 
@@ -74,8 +74,8 @@ ci-early:
 
 ci-floorplan: check-floorplan check-floorplan-negative
 
-ci-eqcheck:
-	$(CI_MAKE) eqcheck
+ci-equiv:
+	$(CI_MAKE) equiv
 
 # ----------------------------------------------------------------------------
 # Floorplan and scan targets
