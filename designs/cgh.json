@@ -76,7 +76,8 @@
       "+test=reset_sweep +seed=4",
       "+test=ctw_guard +seed=5",
       "+test=malformed +seed=6",
-      "+test=seed_race +seed=7"
+      "+test=seed_race +seed=7",
+      "+test=slow_core +seed=8 +core_ns=20.0"
     ]
   },
   "spec": "doc/spec.rst",

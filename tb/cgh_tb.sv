@@ -155,6 +155,7 @@ module cgh_tb;
   string       test_name   = "workload";
   longint      seed        = 1;
   real         clk_period  = 0.6896;
+  real         core_period = 0.0;
   real         cfg_period  = 5.0;
   real         cfg_phase   = 1.0;
   longint      watchdog    = 4000000;
@@ -167,6 +168,7 @@ module cgh_tb;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("period_ns=%f", clk_period)) clk_period = 0.6896;
+    if ($value$plusargs("core_ns=%f", core_period)) clk_period = core_period;
     if ($value$plusargs("max_errors=%d", limit)) error_limit = limit;
     random_seed(longint'(seed) * 64'h100000001B3 + 64'(test_name.len()));
     cfg_period = 5.0 * (1.0 + real'(random_range(-40, 40)) * 1.0e-4);
@@ -602,6 +604,22 @@ module cgh_tb;
     status_expect(status_model, when);
   endtask
 
+  // The reads of after_reset are acknowledged only after the configuration
+  // has been resent, so a frame mark must then be accepted with no register
+  // write since rst_n, and its rows must reach the field memory.
+  task automatic frame_after_reset(input string when);
+    longint writes;
+    int     tag;
+    writes = u_memory.writes;
+    void'(u_stream.push_wait(first_mark_cycle()));
+    tag = u_stream.push_beats(random_range(0, 3), 0, 2 * ROW_BEATS, 1);
+    void'(u_stream.push_idle(GAP_MIN + 200));
+    wait_stream(tag);
+    wait_cycles(GAP_MIN);
+    if (u_memory.writes == writes)
+      fail($sformatf("no field word written for a frame mark %s", when));
+  endtask
+
   task automatic random_register_traffic(input int count);
     logic [7:0]  address;
     for (int i = 0; i < count; i++) begin
@@ -654,6 +672,7 @@ module cgh_tb;
       pulse_reset(kind != 1, kind != 0, 1);
       wait_cycles(100);
       after_reset(kind != 1, $sformatf("after reset kind %0d from traffic", kind));
+      if (kind != 1) frame_after_reset($sformatf("after reset kind %0d", kind));
       status_clear(ALL_STATUS);
       status_model = 0;
     end
@@ -830,6 +849,15 @@ module cgh_tb;
     void'(u_stream.push_idle(GAP_MIN + 250));
     wait_start(good[0]);
     mark[0] = start_of(good[0]);
+
+    // The first row of stripe 1 is held and the next 200 are paced, so the
+    // column pipelines stall in the cycle after most enabled ones while the
+    // last column of stripe 0 leaves lane 0's transform.
+    wait_until(mark[0] + 2000);
+    u_memory.hold_addr  = {u_memory.write_page, 10'd0, 6'd1};
+    u_memory.hold_for   = 8 * ROW_BEATS + 2500;
+    u_memory.paced_rows = 200;
+    u_memory.hold_armed = 1;
     wait_until(mark[0] + SUBFRAME_BEATS - 2000);
     status_expect(0, "at the end of a good subframe");
     malformed_case(tag, "after a late frame mark");
@@ -854,6 +882,7 @@ module cgh_tb;
 
     wait_words(entry[0], HOLO_WORDS, mark[0] + 2 * SUBFRAME_BEATS + 120000);
     wait_words(entry[1], HOLO_WORDS, mark[1] + 2 * SUBFRAME_BEATS + 30000);
+    if (u_memory.hold_accept < 0) fail("the first row of stripe 1 of G0 was not held");
   endtask
 
   // --------------------------------------------------------------------------
@@ -996,6 +1025,46 @@ module cgh_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Run 7: register port with a core clock slower than cfg_clk
+  // --------------------------------------------------------------------------
+  // The core then needs several cfg_clk cycles to capture a write, so the
+  // acknowledge must wait for it. The read right after a STATUS clear shows
+  // whether it did.
+  task automatic run_slow_core();
+    logic [31:0] expected;
+
+    watchdog = 12000;
+    start_run();
+    u_memory.read_mode  = READ_RANDOM;
+    u_memory.write_mode = WRITE_RANDOM;
+    set_registers(2, 5, 64'h5EED_0F5C_A1AB_0007);
+    status_model = 0;
+
+    // STATUS clears, each read back at once
+    for (int i = 0; i < 6; i++) begin
+      expected = 0;
+      if (i % 3 != 1) begin
+        u_memory.stray_at = longint'(cycle) + 5;
+        expected |= RSP_ERR;
+      end
+      if (i % 3 != 2) begin
+        void'(u_stream.push_beats(0, 64 * i, 4, 0));
+        expected |= STREAM;
+      end
+      wait_cycles(30);
+      status_take(ALL_STATUS, expected, $sformatf("after stray traffic %0d", i));
+    end
+
+    // Resets at their minimum length in both clocks
+    pulse_reset(1, 0, 1);
+    wait_cycles(20);
+    after_reset(1, "after rst_n at the slow core clock");
+    pulse_reset(0, 1, 1);
+    wait_cycles(20);
+    after_reset(0, "after cfg_rst_n at the slow core clock");
+  endtask
+
+  // --------------------------------------------------------------------------
   // Sequencing
   // --------------------------------------------------------------------------
   initial begin
@@ -1011,6 +1080,7 @@ module cgh_tb;
       "ctw_guard":   run_ctw_guard();
       "malformed":   run_malformed();
       "seed_race":   run_seed_race();
+      "slow_core":   run_slow_core();
       default:       fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

@@ -33,11 +33,17 @@ module cgh_tb_memory
   longint      block_from   = -1;
   longint      block_until  = -1;
 
-  // Held response, with every later one queued behind it
+  // Held response, with every later one queued behind it. With hold_for
+  // set, the hold runs from the request instead of until hold_until, and
+  // the paced_rows responses after it leave at most one every pace_gap
+  // cycles.
   bit          hold_armed   = 0;
   logic [16:0] hold_addr    = '0;
   longint      hold_until   = 0;
+  longint      hold_for     = 0;
   longint      hold_accept  = -1;
+  int          paced_rows   = 0;
+  int          pace_gap     = 3;
 
   // Response with no request, seen by the engine at cycle stray_at
   longint      stray_at    = -1;
@@ -68,9 +74,12 @@ module cgh_tb_memory
   localparam int QUEUE = 128;
   logic [255:0]    queue_data [QUEUE];
   longint          queue_due  [QUEUE];
+  bit              queue_held [QUEUE];
   int              queue_head  = 0;
   int              queue_count = 0;
   longint          due_last    = 0;
+  int              paced_left  = 0;
+  longint          response_at = 0;
 
   int              wait_count  = 0;
   int              low_left    = 0;
@@ -220,11 +229,14 @@ module cgh_tb_memory
     longint now;
     longint due;
     bit     accepted;
+    bit     held;
     now = longint'(cycle);
 
     if (!rst_n) begin
       reset_edges++;
       queue_count   = 0;
+      due_last      = 0;
+      paced_left    = 0;
       outstanding   = 0;
       wait_count    = 0;
       low_left      = 0;
@@ -270,9 +282,10 @@ module cgh_tb_memory
         if (checks_on && outstanding > reads_limit)
           fail($sformatf("%0d reads outstanding", outstanding));
         if (checks_on) check_read_order(ctr_req_addr);
-        due = now + read_latency();
-        if (hold_armed && ctr_req_addr == hold_addr) begin
-          due         = hold_until;
+        due  = now + read_latency();
+        held = hold_armed && ctr_req_addr == hold_addr;
+        if (held) begin
+          due         = hold_for > 0 ? now + hold_for : hold_until;
           hold_armed  = 0;
           hold_accept = now;
         end
@@ -281,6 +294,7 @@ module cgh_tb_memory
         if (queue_count < QUEUE) begin
           queue_data[(queue_head + queue_count) % QUEUE] = field[ctr_req_addr];
           queue_due[(queue_head + queue_count) % QUEUE]  = due;
+          queue_held[(queue_head + queue_count) % QUEUE] = held;
           queue_count++;
         end else begin
           fail("memory model response queue overflow");
@@ -306,9 +320,13 @@ module cgh_tb_memory
       if (now + 1 == stray_at) begin
         ctr_rsp_valid <= 1'b1;
         ctr_rsp_data  <= random256();
-      end else if (queue_count > 0 && queue_due[queue_head] <= now + 1 && response_gate(now + 1)) begin
+      end else if (queue_count > 0 && queue_due[queue_head] <= now + 1 && response_gate(now + 1)
+                   && (paced_left == 0 || now + 1 >= response_at + pace_gap)) begin
         ctr_rsp_valid <= 1'b1;
         ctr_rsp_data  <= queue_data[queue_head];
+        if (paced_left > 0) paced_left--;
+        if (queue_held[queue_head]) paced_left = paced_rows;
+        response_at = now + 1;
         queue_head  = (queue_head + 1) % QUEUE;
         queue_count--;
       end else begin

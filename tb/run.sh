@@ -28,6 +28,7 @@ runs=(
   "+test=ctw_guard +seed=5"
   "+test=malformed +seed=6"
   "+test=seed_race +seed=7"
+  "+test=slow_core +seed=8 +core_ns=20.0"
 )
 if [ $# -gt 0 ]; then
   runs=("$@")
