@@ -56,6 +56,10 @@ Resets, active low, async inputs     ``rst_n`` (core), ``cfg_rst_n`` (register)
 Modes                                ``func``, ``shift`` (both clocks 200 MHz)
 ==================================== ===========================================
 
+The two clocks have no phase or frequency relation. ``clk`` may run at any
+rate up to 1.45 GHz, also below ``cfg_clk`` (as in the shift mode), because
+every transfer between the domains is a handshake.
+
 Each reset input is synchronized by two flip-flops in its own domain and is
 then a synchronous reset, because ASAP7 scan flip-flops have no asynchronous
 reset. The synchronized reset also enters the enable of every clock gate, so

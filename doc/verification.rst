@@ -1,0 +1,118 @@
+.. ----------------------------------------------------------------------------
+.. verification.rst : testbench runs, mutants and what is not checked
+.. ----------------------------------------------------------------------------
+
+=======================
+Sousel-CGH Verification
+=======================
+
+1. Testbench
+============
+
+The self-checking testbench (``tb/``, top ``cgh_tb``) was written from the
+specification and the interface datasheet, and checks the engine at its pins
+against the bit-exact model (``model/cgh_model.py``). It holds a field-memory
+model with contract-edge and out-of-contract behaviour, a stream source, a
+register-port driver on an asynchronous ``cfg_clk`` with drift and jitter,
+checks of every protocol rule of the datasheet on the engine's side, the
+3-cycle feedthrough in every cycle, and a hologram checker that compares every
+word with the model's case at its address.
+
+The runs are listed below, as ``designs/cgh.json`` gives them to the sign-off
+command. The cycle counts are those of the runs on the RTL before the
+``slow_core`` run was added, which added about 12,000 cycles.
+
+================================ ========== ===============================================
+Run                              Cycles     Checks
+================================ ========== ===============================================
+``workload``                     1,584,972  three contiguous subframes, ``ROW_SHIFT`` and
+                                            ``SEED`` changed each time, memory at the
+                                            contract's worst case (reads 1 in 7 with 400
+                                            cycles of latency, writes low 32 and high 8),
+                                            two holograms in full, ``subframe_cycles``
+``resets``                       1,607,626  ``rst_n`` and ``cfg_rst_n`` alone in traffic,
+                                            an access in the first cycle after each, the
+                                            programmed color used after ``rst_n``
+``reset_sweep`` (two seeds)      81,504     resets at minimum length, alone and together,
+                                 71,402     swept over every cycle of a register transfer,
+                                            from random traffic and with every enable low,
+                                            a frame mark after each core reset
+``ctw_guard``                    1,585,038  write queue overflow (error, no hang), the page
+                                            guard ending a pass early, the next subframe
+                                            right under the contract's write pattern
+``malformed``                    1,702,666  early and late frame mark, missing row mark,
+                                            short gap, the truncated subframe whose page an
+                                            older pass still reads, paced read responses
+``seed_race``                    1,578,222  ``SEED_HI`` racing a frame mark (one seed whole),
+                                            ``SEED_LO`` alone, the register map, W1C, a late
+                                            stripe 0
+``slow_core``                    about      ``clk`` at 20 ns, STATUS cleared and read back
+                                 12,000     at once, minimum resets
+================================ ========== ===============================================
+
+The sign-off command's last bench run gave ``bench_subframe_cycles`` of
+524,288, and 62 s of simulation for all runs. That is over its 40 s guideline,
+because each run but the reset sweeps needs one or two full subframes.
+
+2. Coverage and Mutants
+=======================
+
+All runs together reach the 90% bars of line and branch coverage
+(``signoff run --only coverage``). The twiddle saturation of stages 1 to 3
+is not reached, because no input in the symmetric range can reach it.
+
+The last mutants check caught 27 of the 30 mutants drawn over all modules (bar
+26) and 19 of the 20 in control logic (bar 14). The four survivors change
+nothing that an input sequence can observe, as reasoned below, so no test was
+written for them.
+
+====== ========================================================= =============================================
+Mutant Change                                                    Why it is not observable
+====== ========================================================= =============================================
+12     read phase of the 512-sample delay one cycle early        the address is two words ahead of the write,
+                                                                 so the same word is read and captured
+14     bit 7 of the output position in the column tag's capture  the tag is sampled only at position 0, and
+                                                                 the wrap passes position 128 first
+22     write clock of a 256-sample delay's register file         no read meets a write to the same address
+       inverted                                                  within a cycle, so zero-delay simulation
+                                                                 shows no difference
+94     one column-transform unit held in reset                   its position is wrong only until the first
+                                                                 block marker reaches it, before any sample
+                                                                 that leaves the pipeline
+====== ========================================================= =============================================
+
+3. Other Checks
+===============
+
+The project's other checks are listed below, each with the negative case that
+was seen to fail.
+
+============================== ============================================ ======================================
+Check                          What passes                                  Seen to fail on
+============================== ============================================ ======================================
+``make check-model``           the model's transform within 12.8 LSB of a   a planted wrong twiddle sign
+                               direct inverse DFT, an independent rebuild,
+                               xorshift values worked by hand
+``make check-cases``           the committed holograms equal a fresh run    (compares files)
+                               of the model
+``make check-units``           unit benches of the transform, the front     a corrupted expected word in each
+                               end and the corner turn
+``make check-xprop``           no control output unknown after reset, in    ``make check-xprop-negative``
+                               four-state simulation                        (no reset)
+``make check-floorplan``       utilization, aspect, macros, keep-outs,      ``make check-floorplan-negative``
+                               pins, chains, routing layers                 (a pin moved, a macro rotated)
+``make equiv``                 the last layout netlist equals the RTL       ``make equiv-negative`` (two pins of
+                                                                            one gate swapped)
+============================== ============================================ ======================================
+
+4. Not Checked
+==============
+
+These rules of the datasheet have no check yet: an error event in the same
+``clk`` cycle as a ``STATUS`` clear setting its bit again, a ``STATUS`` read
+returning bits at most 4 ``cfg_clk`` cycles old, and ``cfg_ack`` withheld
+while ``rst_n`` is still low. The testbench has not run on a netlist, and no
+scan shift simulation has been made. Equivalence is proved in functional mode
+only (``scan_en`` held at 0), with glitches and clock crossings unchecked.
+At ``LANES = 1`` the RTL elaborates and the unit benches of the front end and
+the corner turn pass, but the top-level testbench runs only at two lanes.
