@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# Makefile : engine build from RTL to placed layout
+# Makefile : engine build from RTL to GDS
 # ----------------------------------------------------------------------------
 include tools/tools.mk
 
@@ -106,6 +106,70 @@ $(PICTURE_DIR)/place.png: $(PICTURE_DIR)/inputs.sha256
 floorplan: $(FLOORPLAN_DIR)/floorplan.odb
 place:     $(PLACE_DIR)/place.odb
 picture:   $(PICTURE_DIR)/place.png
+
+# ----------------------------------------------------------------------------
+# Clock tree, routing, fill and GDS
+# ----------------------------------------------------------------------------
+CTS_DIR   := $(BUILD)/cts
+ROUTE_DIR := $(BUILD)/route
+FILL_DIR  := $(BUILD)/fill
+GDS_DIR   := $(BUILD)/gds
+
+.PHONY: cts route fill gds
+
+$(CTS_DIR)/inputs.sha256: $(PLACE_DIR)/place.odb FORCE
+	$(call stamp,$< $(FLOW_SETUP) flow/cts.tcl flow/slack.tcl flow/report.tcl,$(DONT_USE_CELLS))
+
+$(CTS_DIR)/cts.odb: $(CTS_DIR)/inputs.sha256
+	$(call layout_stage,cts,$(PLACE_DIR)/place.odb)
+	@cat $(CTS_DIR)/summary.rpt
+
+# Repair on extracted wires takes the router's own command, from a hook
+ROUTE_HOOK := tools/hooks/pnr_route.tcl
+export ROUTE_HOOK
+
+$(ROUTE_DIR)/inputs.sha256: $(CTS_DIR)/cts.odb FORCE
+	$(call stamp,$< $(FLOW_SETUP) flow/route.tcl flow/slack.tcl flow/report.tcl $(ROUTE_HOOK),$(DONT_USE_CELLS))
+
+$(ROUTE_DIR)/route.odb: $(ROUTE_DIR)/inputs.sha256
+	$(call layout_stage,route,$(CTS_DIR)/cts.odb)
+	@cat $(ROUTE_DIR)/route.rpt $(ROUTE_DIR)/slack.rpt
+
+$(FILL_DIR)/inputs.sha256: $(ROUTE_DIR)/route.odb FORCE
+	$(call stamp,$< $(FLOW_SETUP) flow/fill.tcl,)
+
+$(FILL_DIR)/fill.odb: $(FILL_DIR)/inputs.sha256
+	$(call layout_stage,fill,$(ROUTE_DIR)/route.odb)
+	@cat $(FILL_DIR)/fill.rpt
+
+# The GDS is streamed from the filled DEF with the flow's KLayout script. The
+# technology file names its LEFs from the DEF's folder, or the vias are lost.
+GDS_TECH   := $(PLATFORM_DIR)/KLayout/asap7.lyt
+GDS_CELLS  := $(foreach vt,L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_LEFS   := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+              $(foreach vt,L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+              $(foreach macro,$(MACRO_CELLS),$(PLATFORM_DIR)/lef/$(macro).lef)
+# The kit's macros have no layout
+GDS_ALLOW_EMPTY := fake.*
+STREAM     = klayout -zz
+
+$(GDS_DIR)/inputs.sha256: $(FILL_DIR)/fill.odb FORCE
+	$(call stamp,$(FILL_DIR)/fill.def $(GDS_TECH) $(GDS_CELLS) $(GDS_LEFS),$(GDS_ALLOW_EMPTY))
+
+$(GDS_DIR)/$(DESIGN).gds: $(GDS_DIR)/inputs.sha256
+	find $(@D) -mindepth 1 -not -name inputs.sha256 -delete
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(GDS_TECH) --output $(@D)/stream.lyt \
+	    --lef-files $(GDS_LEFS) --reference-dir $(FILL_DIR)
+	GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' $(STREAM) -rd design_name=$(DESIGN) -rd in_def=$(FILL_DIR)/fill.def \
+	    -rd in_files="$(GDS_CELLS)" -rd seal_file= -rd layer_map= -rd tech_file=$(@D)/stream.lyt \
+	    -rd out_file=$@ -r $(FLOW_HOME)/util/def2stream.py > $(@D)/gds.log 2>&1 \
+	    || { grep -E 'ERROR|Error' $(@D)/gds.log | tail -5; exit 1; }
+	@grep -E 'ERROR|WARNING' $(@D)/gds.log | sort | uniq -c | sort -rn | head -5
+
+cts:   $(CTS_DIR)/cts.odb
+route: $(ROUTE_DIR)/route.odb
+fill:  $(FILL_DIR)/fill.odb
+gds:   $(GDS_DIR)/$(DESIGN).gds
 
 clean:
 	rm -rf $(BUILD)

@@ -137,3 +137,54 @@ set tree_buffer      BUFx4_ASAP7_75t_L
 set tree_fanout      16
 set setup_margin     0.0
 set path_report      20
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+# Trunks route on M5 to M7, and every clock wire is estimated there
+set cts_clock_layers M5-M7
+set cts_wire_layers  {M6 M5}
+set cts_root_buffer  BUFx24_ASAP7_75t_L
+set cts_buffers      {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set cts_max_skew     40
+set cts_max_slew     60
+set hold_margin      10
+
+# Limits of the tree in ps: insertion at SS, skew of the flops, skew between
+# the west and east stream registers, and clock pin slew at TT
+set clock_limits {
+    insertion    380
+    skew         60
+    stream_skew  20
+    slew         60
+}
+set stream_west      {u_tap.west_*}
+set stream_east      {u_tap.tgt_out_*}
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+# Capacity held back from the global router, by layer. Usage is about 13%,
+# and the one hot spot is the mouth of the east stripe channel, where the
+# reader's response bits enter. At 0.20 thirteen gcell edges there went over
+# the derated capacity by a track or two while every edge had free tracks,
+# and at 0.10 none does.
+set route_adjustments {
+    M2  0.10
+    M3  0.10
+    M4  0.10
+    M5  0.10
+    M6  0.10
+    M7  0.10
+}
+set route_threads    8
+
+# Hold margin on extracted wires, for the few ps that timing at the level
+# above loses against the block alone
+set route_hold_margin 5
+
+# ----------------------------------------------------------------------------
+# Fill
+# ----------------------------------------------------------------------------
+# Each Vt has fillers of its own implant
+set fill_cells       {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

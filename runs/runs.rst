@@ -19,8 +19,21 @@ Run   Record                      Stage        WNS (ps)  TNS (ps) Hold     Overf
 ===== =========================== ============ ========= ======== ======== ========== ===== ==================== ==================
 1     ``place-1.rst``             synthesis    -93.6     -46,119  --       --         --    17,499               107,034 + 16 macros
 1     ``place-1.rst``             placement    +18.9     0        --       --         --    20,858               114,075 + 11,464 taps
+2     ``cts-1.rst``               clock tree   -10.3     --       -22.7    --         --    --                   --
+2     ``cts-1.rst``               clock tree   +11.6     0        +10.0    --         --    22,312               129,369 + 11,464 taps
+3     ``route-1.rst``             routing      +41.4     0        -5.1     14 tracks  0     22,632               132,365 + 11,464 taps
+4     ``gds-1.rst``               clock tree   +12.0     0        +10.0    --         --    22,227               128,484 + 11,464 taps
+4     ``gds-1.rst``               routing      +40.1     0        +9.3     0          0     22,620               132,279 + 11,464 taps
+4     ``gds-1.rst``               fill, GDS    +40.1     0        +9.3     0          0     22,620               132,279 + 834,565 fillers
 ===== =========================== ============ ========= ======== ======== ========== ===== ==================== ==================
 
 The synthesis slack is the synthesis tool's estimate with ideal clocks and
 wires estimated by fan-out, before any repair. The placement slack has ideal
 clocks, because the clock tree is not built yet.
+
+From the clock tree on, clocks are propagated and hold is the worst of SS and
+FF, which is FF in every run. Clock tree rows rest on placement estimates and
+routing rows on extracted wires. The first row of run 2 kept the unit fences
+and stopped short of closing (its slacks are those after hold repair, before
+the stage ended). Overflow counts the tracks over the derated capacity of the
+global route, and DRC the router's markers.

@@ -6,7 +6,7 @@ design  = "designs/cgh.json"
 
 [files]
 synth = "build/cgh/synth/cgh.v"
-def   = "build/cgh/route/route.def"
+def   = "build/cgh/fill/fill.def"
 gds   = "build/cgh/gds/cgh.gds"
 
 # ----------------------------------------------------------------------------

@@ -1,0 +1,187 @@
+# ----------------------------------------------------------------------------
+# cts.tcl : clock trees, macro clock pins and timing repair
+# ----------------------------------------------------------------------------
+set flow_dir   $::env(FLOW_DIR)
+set stage_dir  $::env(STAGE_DIR)
+
+source $flow_dir/settings.tcl
+set input_db $::env(STAGE_INPUT)
+source $flow_dir/setup.tcl
+source $flow_dir/slack.tcl
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+proc clock_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+
+# ----------------------------------------------------------------------------
+# Unit fences
+# ----------------------------------------------------------------------------
+# The fences have done their work in placement. Kept, they hold every tree
+# and repair cell out of the units, and leaves then stood up to 77 um off
+# their registers with 230 ps of slew, so they are dropped here.
+foreach group [$block getGroups] {
+    odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+    odb::dbRegion_destroy $region
+}
+
+# ----------------------------------------------------------------------------
+# Macro clock pins
+# ----------------------------------------------------------------------------
+# The tree builder would give the macros a tree of their own, balanced apart
+# from the registers, so their pins leave the clock until the register tree
+# stands.
+set clock_roots {}
+foreach port [list $core_clock $register_clock] {
+    lappend clock_roots [[$block findBTerm $port] getNet]
+}
+set macro_pins {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net in $clock_roots} {
+            lappend macro_pins $iterm $net
+            $iterm disconnect
+        }
+    }
+}
+puts "cts: [expr {[llength $macro_pins] / 2}] macro clock pins held off the tree"
+
+# ----------------------------------------------------------------------------
+# Trees
+# ----------------------------------------------------------------------------
+set_wire_rc -clock -layers $cts_wire_layers
+set_routing_layers -signal $signal_layers -clock $cts_clock_layers
+estimate_parasitics -placement
+
+clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
+    -max_skew $cts_max_skew -max_sink_slew $cts_max_slew
+
+# ----------------------------------------------------------------------------
+# Macro clock pins on the register tree
+# ----------------------------------------------------------------------------
+# A macro clock pin loads as much as 50 flops, so each one gets a copy of
+# the nearest leaf buffer of the ungated tree. The copy is fed from the net
+# one level above that leaf, because every macro input needs 50 ps of hold.
+# Fed at the leaf level, the macros were clocked up to 40 ps after their
+# drivers at FF, and 15 macro inputs missed hold after routing.
+set leaves [dict create]
+foreach root $clock_roots {
+    set found {}
+    set queue [list $root]
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        set registers 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[$iterm isClocked] && ![string match ICG* [[$inst getMaster] getName]]} {
+                incr registers
+            } elseif {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+                lappend queue [[$inst findITerm Y] getNet]
+            }
+        }
+        set driver [clock_driver $net]
+        if {$registers && $driver ne ""} {
+            lappend found $driver
+        }
+    }
+    dict set leaves $root $found
+}
+
+set number 0
+foreach {iterm root} $macro_pins {
+    lassign [$iterm getAvgXY] -> pin_x pin_y
+    set nearest ""
+    set best 0
+    foreach inst [dict get $leaves $root] {
+        lassign [$inst getLocation] x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$nearest eq "" || $distance < $best} {
+            set nearest $inst
+            set best $distance
+        }
+    }
+    if {$nearest eq ""} {
+        error "cts: no leaf of [$root getName] for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    set feed [[$nearest findITerm A] getNet]
+    set parent [clock_driver $feed]
+    if {$parent ne "" && [regexp {^BUF} [[$parent getMaster] getName]]} {
+        set feed [[$parent findITerm A] getNet]
+    }
+    set name "macro_clock_$number"
+    set net [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+    set buffer [odb::dbInst_create $block [$nearest getMaster] "${name}_buffer"]
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $net
+    $iterm connect $net
+    # The copy stands off the pin by twice the halo, towards the leaf
+    set side [expr {$pin_x < [lindex [$nearest getLocation] 0] ? 1 : -1}]
+    $buffer setLocation [expr {$pin_x + $side * round(2 * $macro_halo * $dbu)}] $pin_y
+    $buffer setPlacementStatus PLACED
+    incr number
+}
+puts "cts: $number macro clock pins hung on the register tree"
+
+global_connect
+detailed_placement
+
+# ----------------------------------------------------------------------------
+# Constraints behind the tree
+# ----------------------------------------------------------------------------
+# Port budgets count from the mean arrival at the registers once the tree
+# stands, so the constraints are read again.
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FUNC)
+set_propagated_clock [all_clocks]
+
+# The chains shift through every flop, so scan enable stays free in layout
+# and the shift paths get their hold repair alongside the functional ones.
+unset_case_analysis [get_ports $scan_enable]
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+if {[catch {detailed_placement} message]} {
+    write_db $stage_dir/cts_failed.odb
+    error $message
+}
+
+# Legalization moves cells, so both are repaired once more on the legal places
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+global_connect
+
+write_db  $stage_dir/cts.odb
+write_def $stage_dir/cts.def
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+estimate_parasitics -placement
+slack_report $stage_dir $path_report
+report_clock_skew    > $stage_dir/clock.rpt
+report_clock_latency >> $stage_dir/clock.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $stage_dir/electrical.rpt
+report_design_area > $stage_dir/area.rpt
+
+source $flow_dir/report.tcl
