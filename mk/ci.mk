@@ -13,11 +13,11 @@ CI_MUTANTS     ?= yes
 CI_MAKE  = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
 CI_STEPS := ci-lock ci-function $(if $(filter yes,$(CI_MUTANTS)),ci-mutants) \
-            ci-model ci-units ci-xprop ci-place ci-early ci-floorplan ci-equiv
+            ci-model ci-units ci-xprop ci-layout ci-early ci-floorplan ci-clock ci-equiv
 
-.PHONY: ci $(CI_STEPS) check-floorplan check-floorplan-negative
+.PHONY: ci $(CI_STEPS) check-floorplan check-floorplan-negative check-route check-route-negative
 
-ci ci-% check-floorplan check-floorplan-negative: SHELL := /bin/bash
+ci ci-% check-floorplan check-floorplan-negative check-route check-route-negative: SHELL := /bin/bash
 
 # ----------------------------------------------------------------------------
 # Steps
@@ -66,8 +66,12 @@ ci-units:
 ci-xprop:
 	$(CI_MAKE) check-xprop check-xprop-negative
 
-ci-place:
-	$(CI_MAKE) place picture
+# The flow runs at full size through detailed routing
+ci-layout:
+	$(CI_MAKE) route picture check-route check-route-negative
+
+ci-clock:
+	$(CI_MAKE) check-clock check-clock-negative
 
 ci-early:
 	$(call signoff_step,--early $(PLACED_DEF),early)
@@ -109,3 +113,22 @@ check-floorplan-negative:
 	    fi; \
 	    echo "check-floorplan-negative: the $$name case fails $$rule, as it must"; \
 	done
+
+# ----------------------------------------------------------------------------
+# Routed layout
+# ----------------------------------------------------------------------------
+ROUTE_REPORTS ?= build/cgh/route
+
+# Overflow, router markers, antennas, unrouted nets and slack at SS and FF
+check-route:
+	python3 scripts/check_route.py $(ROUTE_REPORTS)
+
+# A copy of the reports with three router markers must fail
+check-route-negative:
+	@mkdir -p $(CI_DIR)/route_negative
+	cp $(ROUTE_REPORTS)/route.rpt $(ROUTE_REPORTS)/slack.rpt $(CI_DIR)/route_negative/
+	sed -i -E 's/^(router markers +)0$$/\13/' $(CI_DIR)/route_negative/route.rpt
+	@if python3 scripts/check_route.py $(CI_DIR)/route_negative; then \
+	    echo "check-route-negative: three router markers passed"; exit 1; \
+	fi; \
+	echo "check-route-negative: three router markers fail the check, as it must"
