@@ -45,10 +45,12 @@ all: $(SCENARIOS) single
 build: $(BENCH)
 
 $(BENCH): $(RTL) tb_corner_turn.sv
+	mkdir -p $(BUILD)
 	verilator --binary --timing -O2 -j 4 -Wno-fatal -Wno-WIDTH -Wno-UNUSEDSIGNAL \
 	  --top-module tb_corner_turn -Mdir $(BUILD)/obj $(RTL) tb_corner_turn.sv > $(BUILD)/build.log
 
 $(SINGLE): $(RTL) tb_corner_turn.sv
+	mkdir -p $(BUILD)
 	verilator --binary --timing -O2 -j 4 -Wno-fatal -Wno-WIDTH -Wno-UNUSEDSIGNAL -GLANES=1 \
 	  --top-module tb_corner_turn -Mdir $(BUILD)/obj_single $(RTL) tb_corner_turn.sv > $(BUILD)/build_single.log
 
