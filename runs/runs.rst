@@ -25,6 +25,7 @@ Run   Record                      Stage        WNS (ps)  TNS (ps) Hold     Overf
 4     ``gds-1.rst``               clock tree   +12.0     0        +10.0    --         --    22,227               128,484 + 11,464 taps
 4     ``gds-1.rst``               routing      +40.1     0        +9.3     0          0     22,620               132,279 + 11,464 taps
 4     ``gds-1.rst``               fill, GDS    +40.1     0        +9.3     0          0     22,620               132,279 + 834,565 fillers
+5     ``signoff-1.rst``           sign-off     +47.7     0        -38.6    --         --    22,620               132,279 + 834,565 fillers
 ===== =========================== ============ ========= ======== ======== ========== ===== ==================== ==================
 
 The synthesis slack is the synthesis tool's estimate with ideal clocks and
@@ -37,3 +38,7 @@ routing rows on extracted wires. The first row of run 2 kept the unit fences
 and stopped short of closing (its slacks are those after hold repair, before
 the stage ended). Overflow counts the tracks over the derated capacity of the
 global route, and DRC the router's markers.
+
+Run 5 is the sign-off command's timing of run 4's layout on its own
+extraction. Its hold figure is the shift mode's at SS, and functional hold is
++9.0 ps at FF.
