@@ -52,16 +52,16 @@ DR-4  ``ROW_SHIFT`` changed at a frame mark  serious  Every block carries a tag 
       could be taken between them
 DR-5  A configuration register behind a      serious  The synchronized reset enters every       Reset runs with every enable low
       clock gate enabled only by its write            clock gate's enable (spec 2)              from a random start, and the
-      strobe saw no edge during a minimum                                                       four-state simulation (layout
-      reset, and kept its power-up value                                                        milestone)
+      strobe saw no edge during a minimum                                                       four-state check
+      reset, and kept its power-up value                                                        (``make check-xprop``)
 DR-6  With the copies touching the pair's    serious  A margin of about 10 um on the west,      Electrical check of ``cgh_pair``
       west, east and north edges, 262 pair            north and east, and the south strip,      (layout)
       ports could only sit on the copies'             hold a buffer for every pair port
       pins, with no buffer between
 DR-7  A hand-built trunk with the tree       serious  The tree builder builds the whole tree    Clock-tree run record with the
       builder below it leaves gated leaves            from the pin. The project's script        project script's insertion and
-      45 to 65 ps late, 70 to 90 ps of skew           measures insertion, skew and the stream   skew at SS (layout)
-                                                      register skew
+      45 to 65 ps late, 70 to 90 ps of skew           measures insertion, skew and the stream   skew at SS (``runs/gds-1.rst``:
+                                                      register skew                             334 ps, 45 ps, 9.9 ps)
 DR-8  Each copy fed only from the south      serious  The joint level lays the chip's M8 and    ir check of ``cgh_pair`` and of
       strip drops about 23 mV (3.3%)                  M9 grid over both copies, fed from M9     ``cgh`` (layout)
                                                       pins
