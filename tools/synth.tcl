@@ -31,6 +31,15 @@ foreach macro $macros {
     read_liberty $lib_dir/$macro.lib
     read_lef $lef_dir/$macro.lef
 }
+
+# Hardened blocks of the level, each as its own Liberty and LEF
+if {[info exists ::env(BLOCK_VIEWS)]} {
+    foreach {lib lef} $::env(BLOCK_VIEWS) {
+        read_liberty $lib
+        read_lef $lef
+        lappend macros [file rootname [file tail $lef]]
+    }
+}
 flow_source $platform/setRC.tcl
 
 # ----------------------------------------------------------------------------
@@ -67,7 +76,10 @@ foreach parameter $::env(DESIGN_PARAMETERS) {
 }
 read_rtl {*}$read_options {*}$::env(RTL_FILES)
 
-read_sdc -read_dir $::env(SIGNOFF_SDC_DIR) $::env(SDC_FUNC)
+# A level of hardened blocks alone has no logic to time
+if {$::env(SDC_FUNC) ne ""} {
+    read_sdc -read_dir $::env(SIGNOFF_SDC_DIR) $::env(SDC_FUNC)
+}
 
 # ----------------------------------------------------------------------------
 # Build
