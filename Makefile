@@ -115,7 +115,7 @@ ROUTE_DIR := $(BUILD)/route
 FILL_DIR  := $(BUILD)/fill
 GDS_DIR   := $(BUILD)/gds
 
-.PHONY: cts route fill gds
+.PHONY: cts route fill gds views
 
 $(CTS_DIR)/inputs.sha256: $(PLACE_DIR)/place.odb FORCE
 	$(call stamp,$< $(FLOW_SETUP) flow/cts.tcl flow/slack.tcl flow/report.tcl,$(DONT_USE_CELLS))
@@ -166,6 +166,31 @@ $(GDS_DIR)/$(DESIGN).gds: $(GDS_DIR)/inputs.sha256
 	    || { grep -E 'ERROR|Error' $(@D)/gds.log | tail -5; exit 1; }
 	@grep -E 'ERROR|WARNING' $(@D)/gds.log | sort | uniq -c | sort -rn | head -5
 
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+# LEF and Liberty of the routed engine, each corner's Liberty in a session of
+# its own, on the flow's extraction of the routed wires
+VIEWS_DIR    := $(BUILD)/views
+VIEW_CORNERS := ss tt ff
+
+$(VIEWS_DIR)/inputs.sha256: $(FILL_DIR)/fill.odb FORCE
+	$(call stamp,$< $(ROUTE_DIR)/route.spef $(FLOW_SETUP) flow/views.tcl,$(VIEW_CORNERS))
+
+$(VIEWS_DIR)/$(DESIGN).lef: $(VIEWS_DIR)/inputs.sha256
+	find $(@D) -mindepth 1 -not -name inputs.sha256 -delete
+	for corner in $(VIEW_CORNERS); do \
+	    lef=$$([ $$corner = tt ] && echo $@); \
+	    STAGE_DIR=$(@D) STAGE_INPUT=$(FILL_DIR)/fill.odb VIEW_SPEF=$(ROUTE_DIR)/route.spef \
+	    VIEW_CORNER=$$corner VIEW_LEF=$$lef $(PNR) -log $(@D)/views_$$corner.log $(FLOW_DIR)/views.tcl \
+	        > /dev/null 2>&1 || { grep -E 'ERROR|Error' $(@D)/views_$$corner.log | tail -5; exit 1; }; \
+	    test -s $(@D)/$(DESIGN)_$$corner.lib || exit 1; \
+	done
+	@test -s $@
+	@ls -l $(@D)/*.lib $@
+
+views: $(VIEWS_DIR)/$(DESIGN).lef
+
 cts:   $(CTS_DIR)/cts.odb
 route: $(ROUTE_DIR)/route.odb
 fill:  $(FILL_DIR)/fill.odb
@@ -179,4 +204,5 @@ FORCE:
 # Steps of other parts of the project, such as continuous integration
 -include $(wildcard mk/*.mk)
 include tools/sim.mk
+include tools/scan.mk
 include tools/equiv.mk

@@ -111,5 +111,10 @@ set_output_delay {*}$register 0 [get_ports {scan_out[16]}]
 # The chains carry data only while scan_en is high, never in functional mode.
 # The equivalence proof with scan_en at 0 (make equiv) shows that scan_in
 # reaches no register here, and the chip reads scan_out in shift mode only.
-set_false_path -from [get_ports scan_in]
-set_false_path -to   [get_ports scan_out]
+# The layout stages set ::scan_ports_timed and keep these paths, because
+# their hold repair runs with scan enable free and must see the scan ports
+# too. Hold does not depend on the period, so it covers the shift mode.
+if {![info exists ::scan_ports_timed] || !$::scan_ports_timed} {
+    set_false_path -from [get_ports scan_in]
+    set_false_path -to   [get_ports scan_out]
+}

@@ -144,6 +144,7 @@ detailed_placement
 # Port budgets count from the mean arrival at the registers once the tree
 # stands, so the constraints are read again.
 set ::clock_tree_built 1
+set ::scan_ports_timed 1
 read_sdc $::env(SDC_FUNC)
 set_propagated_clock [all_clocks]
 

@@ -23,7 +23,7 @@ write_def $stage_dir/fill.def
 # Netlist
 # ----------------------------------------------------------------------------
 # Taps and fillers hold no logic and have no timing view
-write_verilog -remove_cells [list $tap_master {*}$fill_cells] $stage_dir/cgh.v
+write_verilog -remove_cells [list $tap_master {*}$fill_cells] $stage_dir/$::env(DESIGN_TOP).v
 
 # ----------------------------------------------------------------------------
 # Rows

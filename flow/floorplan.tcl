@@ -38,6 +38,7 @@ set expected_area [expr {($cell_area + $scan_area) * $growth_factor}]
 set core_area     [expr {($expected_area + $macro_area) / $utilization}]
 set core_height   [expr {$row_height * round(sqrt($core_area / $aspect_ratio) / $row_height)}]
 set core_width    [expr {$site_width * round($core_height * $aspect_ratio / $site_width)}]
+set core_width    [expr {round(1000 * ($abutment_grid * ceil(($core_width + 2 * $core_margin) / $abutment_grid) - 2 * $core_margin)) / 1000.0}]
 set die_width     [expr {$core_width + 2 * $core_margin}]
 set die_height    [expr {$core_height + 2 * $core_margin}]
 
@@ -228,7 +229,7 @@ foreach {group edge from to} $pin_spans {
     set_io_pin_constraint -pin_names $names -group -order
 }
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
-    -corner_avoidance $pin_corner_keepout
+    -corner_avoidance $pin_corner_keepout -min_distance $pin_min_tracks -min_distance_in_tracks
 
 # ----------------------------------------------------------------------------
 # Power grid

@@ -11,6 +11,12 @@ foreach vt {L SL R} {
 foreach macro {fakeram7_256x256 fakeregfile_128x64 fakeregfile_64x64} {
     read_lef $lef_dir/$macro.lef
 }
+# Hardened blocks of the level, if any
+if {[info exists ::env(PICTURE_LEFS)]} {
+    foreach lef $::env(PICTURE_LEFS) {
+        read_lef $lef
+    }
+}
 read_def $::env(PICTURE_DEF)
 
 # The picture is drawn by the viewer, which a plain session starts offscreen

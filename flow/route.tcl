@@ -8,6 +8,8 @@ source $flow_dir/settings.tcl
 set input_db $::env(STAGE_INPUT)
 # Port budgets count from the mean arrival of the standing tree
 set ::clock_tree_built 1
+# Scan ports are timed, so that hold repair covers them as in the tree stage
+set ::scan_ports_timed 1
 source $flow_dir/setup.tcl
 source $flow_dir/slack.tcl
 

@@ -17,6 +17,8 @@ set delay_masters    {fakeregfile_128x64 fakeregfile_64x64}
 
 # Corners by name, each with the Liberty flavour tag of its files
 set corners          {ss SS ff FF}
+# Hand-off Liberty views, one session each
+set view_corners     {ss SS tt TT ff FF}
 set corner_vts       {L SL}
 
 # ----------------------------------------------------------------------------
@@ -31,6 +33,9 @@ set utilization      0.62
 set aspect_ratio     1.8
 set growth_factor    1.06
 set core_margin      1.08
+# The die width is a whole number of this grid, so that a copy abutted on
+# the east keeps the sites and the M1 to M7 tracks of the one to its west
+set abutment_grid    1.728
 
 # ----------------------------------------------------------------------------
 # Floorplan: regions, west to east
@@ -95,6 +100,9 @@ set stream_pin_pitch     0.384
 set pin_track_offset     0.012
 set stream_pin_height    0.58
 set pin_corner_keepout   4.0
+# Pins on the south and north edges stand at least six tracks apart, so
+# that the level above reaches each one on its own layer without jogs
+set pin_min_tracks       6
 
 # Edge spans in um along the south and north edges
 #   group        edge    from            to

@@ -4,6 +4,10 @@
 include = "signoff/cgh.limits.toml"
 design  = "designs/cgh.json"
 
+# About 132,000 cells and 835,000 fillers, over the size that the default
+# time-outs allow for
+patience = 3
+
 [files]
 synth = "build/cgh/synth/cgh.v"
 def   = "build/cgh/fill/fill.def"
