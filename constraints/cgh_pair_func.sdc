@@ -69,3 +69,19 @@ set resets [get_ports {rst_n cfg_rst_n}]
 set_max_delay 689.6 -ignore_clock_latency -from $resets
 # Asynchronous pins have no hold requirement
 set_false_path -hold -from $resets
+
+# ----------------------------------------------------------------------------
+# Scan ports
+# ----------------------------------------------------------------------------
+# The chains carry data only while scan_en is high, never in functional mode,
+# so the ports keep the tester budget of the shift mode. The engines' models
+# have no arc from scan_in, since the engine's equivalence proof with
+# scan_en at 0 shows that scan_in reaches no register there. They keep the
+# arcs to scan_out, which the chip reads in shift mode only.
+set chain_in  [get_ports {c*_scan_in*}]
+set chain_out [get_ports {c*_scan_out*}]
+set_input_delay  {*}$core -max 2000 $chain_in
+set_input_delay  {*}$core -min 0    $chain_in
+set_output_delay {*}$core -max 2000 $chain_out
+set_output_delay {*}$core -min 0    $chain_out
+set_false_path -to $chain_out

@@ -29,6 +29,19 @@ sdc  = ["constraints/cgh_pair_shift.sdc"]
 vars = { CHIP_CLOCK = "build/cgh_pair/route/chip_clock.tcl" }
 
 # ----------------------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------------------
+# The scan ports carry no data in functional mode and keep the tester budget
+# of the shift mode there
+[[timing.port]]
+name      = ["c*_scan_in*", "c*_scan_out*"]
+modes     = ["func"]
+input_ns  = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 10.0
+
+# ----------------------------------------------------------------------------
 # Engines and macros
 # ----------------------------------------------------------------------------
 [[macro]]
