@@ -18,7 +18,7 @@ RTL_FILES   := $(call json,d["files"])
 MACRO_CELLS := $(call json,m["name"] for m in d["macros"])
 
 SDC_FUNC     := constraints/$(DESIGN)_func.sdc
-SDC_FILES    := $(wildcard constraints/$(DESIGN)_*.sdc)
+SDC_FILES    := $(addprefix constraints/$(DESIGN)_,common.sdc func.sdc shift.sdc)
 SIGNOFF_SDC  := /opt/signoff
 
 # Cells of the kit that no step may use

@@ -99,3 +99,22 @@ pair-place:     $(PAIR_PLACE_DIR)/place.odb
 pair-route:     $(PAIR_ROUTE_DIR)/route.odb
 pair-fill:      $(PAIR_FILL_DIR)/fill.odb
 pair-gds:       $(PAIR_GDS_DIR)/$(PAIR).gds
+
+# ----------------------------------------------------------------------------
+# Picture
+# ----------------------------------------------------------------------------
+PAIR_PICTURE_DIR := $(PAIR_BUILD)/picture
+
+.PHONY: pair-picture
+
+$(PAIR_PICTURE_DIR)/inputs.sha256: $(PAIR_FILL_DIR)/fill.odb FORCE
+	$(call stamp,$(PAIR_ROUTE_DIR)/route.def $(ENGINE_LEF) flow/picture.tcl scripts/png_shrink.py,)
+
+$(PAIR_PICTURE_DIR)/route.png: $(PAIR_PICTURE_DIR)/inputs.sha256
+	find $(@D) -mindepth 1 -not -name inputs.sha256 -delete
+	PICTURE_LEFS=$(ENGINE_LEF) PICTURE_DEF=$(PAIR_ROUTE_DIR)/route.def PICTURE_PNG=$(abspath $@) \
+	    $(VIEW) $(FLOW_DIR)/picture.tcl > $(@D)/picture.log 2>&1
+	@test -s $@
+	python3 scripts/png_shrink.py $@ $(@D)/route_small.png 3
+
+pair-picture: $(PAIR_PICTURE_DIR)/route.png
