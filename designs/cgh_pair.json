@@ -79,6 +79,10 @@
   "model": "model/cgh_model.py",
   "macros": [
     {
+      "name": "cgh",
+      "model": "rtl/cgh.sv"
+    },
+    {
       "name": "fakeram7_256x256",
       "model": "rtl/macros/fakeram7_256x256.sv"
     },

@@ -12,8 +12,12 @@ CI_MUTANTS     ?= yes
 
 CI_MAKE  = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
+PAIR_CONFIG    ?= signoff/cgh_pair.toml
+PAIR_PLACED_DEF ?= build/cgh_pair/place/place.def
+
 CI_STEPS := ci-lock ci-function $(if $(filter yes,$(CI_MUTANTS)),ci-mutants) \
-            ci-model ci-units ci-xprop ci-layout ci-early ci-floorplan ci-clock ci-equiv
+            ci-model ci-units ci-xprop ci-layout ci-handoff ci-early ci-floorplan ci-clock \
+            ci-equiv ci-pair-function ci-pair-layout ci-pair-timing ci-pair-early
 
 .PHONY: ci $(CI_STEPS) check-floorplan check-floorplan-negative check-route check-route-negative
 
@@ -43,7 +47,7 @@ comma := ,
 # PARTIAL (checks left out), and fails with FAIL or ERROR
 define signoff_step
 	@mkdir -p $(CI_DIR)
-	signoff run -j $(CI_CORES) $(SIGNOFF_CONFIG) $(1) 2>&1 | tee $(CI_DIR)/$(2).log; \
+	signoff run -j $(CI_CORES) $(or $(3),$(SIGNOFF_CONFIG)) $(1) --out build/signoff/ci-$(2) 2>&1 | tee $(CI_DIR)/$(2).log; \
 	status=$${PIPESTATUS[0]}; \
 	grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL) ' $(CI_DIR)/$(2).log && [ $$status -eq 0 ]
 endef
@@ -51,8 +55,9 @@ endef
 ci-lock:
 	signoff lock
 
+# Coverage runs from the RTL freeze on
 ci-function:
-	$(call signoff_step,--only lock$(comma)design$(comma)bench,function)
+	$(call signoff_step,--only lock$(comma)design$(comma)bench$(comma)coverage,function)
 
 ci-mutants:
 	$(call signoff_step,--only mutants,mutants)
@@ -72,6 +77,30 @@ ci-layout:
 
 ci-clock:
 	$(CI_MAKE) check-clock check-clock-negative
+
+# Final netlist and hand-off views of the routed engine, and the checks of
+# the targets that sign-off does not measure
+ci-handoff:
+	$(CI_MAKE) fill views
+	$(CI_MAKE) check-scan check-scan-negative check-pins check-pins-negative \
+	    check-vt check-vt-negative check-liberty check-liberty-negative
+
+# ----------------------------------------------------------------------------
+# Joint level
+# ----------------------------------------------------------------------------
+ci-pair-function:
+	$(call signoff_step,--only lock$(comma)design$(comma)bench,pair-function,$(PAIR_CONFIG))
+
+# The pair's route stage fails on overflow, router markers and unrouted nets
+ci-pair-layout:
+	$(CI_MAKE) pair-route
+
+# The pair's ports are timed by sign-off on the engines' models
+ci-pair-timing:
+	$(call signoff_step,--only sdc$(comma)constrained$(comma)exceptions$(comma)parasitics$(comma)slack,pair-timing,$(PAIR_CONFIG))
+
+ci-pair-early:
+	$(call signoff_step,--early $(PAIR_PLACED_DEF),pair-early,$(PAIR_CONFIG))
 
 ci-early:
 	$(call signoff_step,--early $(PLACED_DEF),early)
