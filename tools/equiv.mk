@@ -109,4 +109,7 @@ equiv-negative: $(EQUIV_PROOF_INPUTS)
 	$(call eqcheck_prove,$(EQUIV_DIR),$(EQUIV_STAGE)_swapped.v,$(EQUIV_STAGE)_swapped,different,$(EQUIV_MACRO_LIBS) $(EQUIV_CELL_LIBS))
 	@echo "equiv-negative: the swapped gate before $(EQUIV_NEGATIVE_PORT) fails the proof, as it must"
 
+# The joint level with the engine as a black box
+include $(EQCHECK_TOOL_DIR)/pair.mk
+
 endif

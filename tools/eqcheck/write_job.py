@@ -28,6 +28,8 @@ def main():
     parser.add_argument("--threads", type=int, required=True)
     parser.add_argument("--wall", type=int, required=True)
     parser.add_argument("--rss", type=int)
+    parser.add_argument("--mode", choices=["replace", "strict"], default="replace")
+    parser.add_argument("--control-rule", choices=["on", "off"])
     parser.add_argument("output")
     args = parser.parse_args()
 
@@ -43,16 +45,18 @@ def main():
         f"verilog_design1_top: {quoted(args.top)}",
         f"verilog_design2_top: {quoted(args.top)}",
         f"liberty_files: {listed(args.lib)}",
-        "mode: replace",
+        f"mode: {args.mode}",
         "golden_x: free",
         "coarse_cells: true",
         f"clock: {listed(args.clock)}",
     ]
 
     # Several clocks need the pulse guard off, so glitches and crossings are
-    # left to sign-off
-    if len(args.clock) > 1:
-        lines.append("control_rule: off")
+    # left to sign-off, unless the job asks for it. A design without
+    # registers of its own has no crossing and keeps it on.
+    control_rule = args.control_rule or ("off" if len(args.clock) > 1 else None)
+    if control_rule:
+        lines.append(f"control_rule: {control_rule}")
     if constants:
         lines.append(f"constants: {{{constants}}}")
     if args.hints:
