@@ -17,7 +17,7 @@ PAIR_PLACED_DEF ?= build/cgh_pair/place/place.def
 
 CI_STEPS := ci-lock ci-function $(if $(filter yes,$(CI_MUTANTS)),ci-mutants) \
             ci-model ci-units ci-xprop ci-layout ci-handoff ci-early ci-floorplan ci-clock \
-            ci-equiv ci-pair-function ci-pair-layout ci-pair-timing ci-pair-early
+            ci-equiv ci-pair-function ci-pair-layout ci-pair-timing ci-pair-early ci-pair-equiv
 
 .PHONY: ci $(CI_STEPS) check-floorplan check-floorplan-negative check-route check-route-negative
 
@@ -91,9 +91,10 @@ ci-handoff:
 ci-pair-function:
 	$(call signoff_step,--only lock$(comma)design$(comma)bench,pair-function,$(PAIR_CONFIG))
 
-# The pair's route stage fails on overflow, router markers and unrouted nets
+# The pair's route stage fails on overflow, router markers and unrouted nets,
+# and fill writes the netlist that the proof takes
 ci-pair-layout:
-	$(CI_MAKE) pair-route
+	$(CI_MAKE) pair-fill
 
 # The pair's ports are timed by sign-off on the engines' models
 ci-pair-timing:
@@ -101,6 +102,9 @@ ci-pair-timing:
 
 ci-pair-early:
 	$(call signoff_step,--early $(PAIR_PLACED_DEF),pair-early,$(PAIR_CONFIG))
+
+ci-pair-equiv:
+	$(CI_MAKE) pair-equiv pair-equiv-negative
 
 ci-early:
 	$(call signoff_step,--early $(PLACED_DEF),early)
