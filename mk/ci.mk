@@ -17,7 +17,7 @@ PAIR_PLACED_DEF ?= build/cgh_pair/place/place.def
 
 CI_STEPS := ci-lock ci-function $(if $(filter yes,$(CI_MUTANTS)),ci-mutants) \
             ci-model ci-units ci-xprop ci-layout ci-handoff ci-early ci-floorplan ci-clock \
-            ci-equiv ci-pair-function ci-pair-layout ci-pair-timing ci-pair-early ci-pair-equiv
+            ci-equiv ci-pair-function ci-pair-layout ci-pair-timing ci-pair-early ci-pair-equiv ci-flat
 
 .PHONY: ci $(CI_STEPS) check-floorplan check-floorplan-negative check-route check-route-negative
 
@@ -105,6 +105,10 @@ ci-pair-early:
 
 ci-pair-equiv:
 	$(CI_MAKE) pair-equiv pair-equiv-negative
+
+# Both engines' routed netlists and wires inside the pair, across the joint
+ci-flat:
+	$(CI_MAKE) check-flat check-flat-negative
 
 ci-early:
 	$(call signoff_step,--early $(PLACED_DEF),early)

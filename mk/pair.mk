@@ -4,7 +4,7 @@
 PAIR           := cgh_pair
 PAIR_BUILD     := build/$(PAIR)
 PAIR_SDC_FUNC  := constraints/$(PAIR)_func.sdc
-PAIR_SDC_FILES := $(wildcard constraints/$(PAIR)_*.sdc)
+PAIR_SDC_FILES := $(addprefix constraints/$(PAIR)_,common.sdc func.sdc shift.sdc)
 ENGINE_LEF     := $(VIEWS_DIR)/$(DESIGN).lef
 ENGINE_VIEWS   := $(VIEWS_DIR)
 PAIR_SETUP     := flow/settings.tcl flow/pair_settings.tcl flow/pair_setup.tcl $(PAIR_SDC_FILES) $(TOOL_FILES)
