@@ -191,6 +191,20 @@ $(VIEWS_DIR)/$(DESIGN).lef: $(VIEWS_DIR)/inputs.sha256
 
 views: $(VIEWS_DIR)/$(DESIGN).lef
 
+# Every view that chip integration takes, with the constraints by mode and
+# the pin report, in one folder
+HANDOFF_DIR := $(BUILD)/handoff
+
+.PHONY: handoff
+
+handoff: $(GDS_DIR)/$(DESIGN).gds $(VIEWS_DIR)/$(DESIGN).lef
+	$(MAKE) --no-print-directory check-pins
+	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)
+	cp $(GDS_DIR)/$(DESIGN).gds $(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/*.lib $(VIEWS_DIR)/*.arrival.tcl \
+	    $(VIEWS_DIR)/pin_report.rst $(FILL_DIR)/$(DESIGN).v $(SDC_FILES) $(HANDOFF_DIR)/
+	cp $(ROUTE_DIR)/route.spef $(HANDOFF_DIR)/$(DESIGN).spef
+	@ls $(HANDOFF_DIR)
+
 cts:   $(CTS_DIR)/cts.odb
 route: $(ROUTE_DIR)/route.odb
 fill:  $(FILL_DIR)/fill.odb

@@ -78,10 +78,23 @@ set_false_path -hold -from $resets
 # have no arc from scan_in, since the engine's equivalence proof with
 # scan_en at 0 shows that scan_in reaches no register there. They keep the
 # arcs to scan_out, which the chip reads in shift mode only.
-set chain_in  [get_ports {c*_scan_in*}]
-set chain_out [get_ports {c*_scan_out*}]
-set_input_delay  {*}$core -max 2000 $chain_in
-set_input_delay  {*}$core -min 0    $chain_in
-set_output_delay {*}$core -max 2000 $chain_out
-set_output_delay {*}$core -min 0    $chain_out
-set_false_path -to $chain_out
+# Chain 16 of each copy shifts on cfg_clk.
+set chain_in  {}
+set chain_out {}
+foreach copy {c0 c1} {
+    for {set chain 0} {$chain < 16} {incr chain} {
+        lappend chain_in  "${copy}_scan_in\[$chain\]"
+        lappend chain_out "${copy}_scan_out\[$chain\]"
+    }
+}
+set register_in  [get_ports {c0_scan_in[16] c1_scan_in[16]}]
+set register_out [get_ports {c0_scan_out[16] c1_scan_out[16]}]
+set_input_delay  {*}$core     -max 2000 [get_ports $chain_in]
+set_input_delay  {*}$core     -min 0    [get_ports $chain_in]
+set_output_delay {*}$core     -max 2000 [get_ports $chain_out]
+set_output_delay {*}$core     -min 0    [get_ports $chain_out]
+set_input_delay  {*}$register -max 2000 $register_in
+set_input_delay  {*}$register -min 0    $register_in
+set_output_delay {*}$register -max 2000 $register_out
+set_output_delay {*}$register -min 0    $register_out
+set_false_path -to [get_ports {c*_scan_out*}]

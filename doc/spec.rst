@@ -439,6 +439,29 @@ counted as standard cells plus macros over the core. With the estimate of about
 ``40,404 / 0.62 = 65,168 um2``, about 343 x 190 um. The outline is fixed at RTL
 freeze from the measured cell area.
 
+The measured area sets the outline proposed for the freeze. Synthesis gives
+17,499 um\ :sup:`2` of cells, and the scan swap adds 2,708 um\ :sup:`2`. With
+a growth factor of 1.06 for the clock tree and repair up to routing, the
+expected cell area is 21,419 um\ :sup:`2`, and with the macros the core is
+``45,822 / 0.62 = 73,907 um2``, which gives a core of 750 rows (202.5 um) by
+364.5 um. The die has a margin of 1.08 um on every side, and its width is
+rounded up to a whole number of 1.728 um, the least common multiple of the
+site width (0.054 um) and the M1 to M7 track pitches. A copy abutted on the
+east then keeps the sites and tracks of the one to its west.
+
+The frozen outline is given below.
+
+==================== ======================= ======================
+Figure               Value                   Note
+==================== ======================= ======================
+Die                  368.064 x 204.660 um    213 x 1.728 um wide
+Core                 365.904 x 202.500 um    origin at (1.08, 1.08)
+Aspect of the die    1.798
+Stream pins          M4, 0.384 um pitch      west and east at equal y
+South and north pins M5, at least 0.288 um   six M5 tracks
+Supply pins          M7 straps, 10.8 um      VDD and VSS, full height
+==================== ======================= ======================
+
 The 16 macros are listed below.
 
 ====================== ===== ============== ======== ==================
@@ -497,3 +520,46 @@ copy's input path share one cycle. The SDC therefore holds ``tgt_out_*`` to an
 output delay of 450 ps, stricter than the 240 ps budget, and keeps the 240 ps
 input budget of ``tgt_in_*``. Hold across the joint at FF rests on the 20 ps
 skew between the stream registers.
+
+11. Joint Level
+===============
+
+The joint level ``cgh_pair`` places copy 1 abutted to the east edge of copy 0,
+both unmirrored, so the stream pins of copy 0's east edge meet those of copy
+1's west edge pin to pin. Each stream net across the joint is a single
+segment over its two pins. A margin ring and a south strip hold a buffer for
+every port of the pair, and the outputs' buffers stand at the copies' pins.
+Each margin is a whole number of the abutment grid across and of the M4 and
+M6 track pitches up, so that both copies keep their tracks.
+
+The outline of the joint level is given below.
+
+================ ================== =========================================
+Part             Size (um)          Holds
+================ ================== =========================================
+West margin      10.368             buffers of ``tgt_in_*``, M9 straps
+East margin      10.368             buffers of ``tgt_out_*``, M9 straps
+North margin     10.260             buffers of ``c0_holo_*`` and ``c1_holo_*``
+South strip      17.280             buffers of the south ports, clock branches
+Die              756.864 x 232.200  two copies of 368.064 x 204.660
+================ ================== =========================================
+
+Each pair port stands on the die edge in line with the copy pin that it
+feeds, on the same layer. The clock ports sit midway between the two copies'
+clock pins. Each drives a root buffer, and the root drives one branch to each
+copy through a repeater halfway and a last buffer below the copy's pin, so the
+two branches are mirror images.
+
+The chip's grid is drawn at the joint level. M8 straps (1.6 um wide, 10.8 um
+pitch) cross each copy's M7 supply pins, and 36 M9 straps (1.6 um wide) over
+the whole die are the pair's supply pins. The M9 straps also reach the rails
+of the margin rows. M8 and M9 are given the resistance of the extraction
+rules (8.4 and 8.9 mOhm a square).
+
+The pair has no registers of its own, and the engines' Liberty models hide
+theirs, so its ports are timed against virtual clocks ``clk`` and ``cfg_clk``
+that arrive with the engines' registers: the branch to a copy's clock pin plus
+the engine's mean insertion from its clock pin. The layout measures both at
+each corner. The pair's own trees are the clocks ``clk_pair`` and
+``cfg_clk_pair`` on the ports ``clk`` and ``cfg_clk``.
+

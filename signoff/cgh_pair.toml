@@ -66,21 +66,12 @@ model = ["rtl/macros/fakeregfile_64x64.sv"]
 # ----------------------------------------------------------------------------
 # Crossings
 # ----------------------------------------------------------------------------
+# The engines are hardened blocks here, whose inside the search leaves out.
+# Each engine's own configuration judges its synchronizers and held words.
 [[crossing]]
-scheme = "reset"
+scheme = "other"
 from   = ["rst_n", "cfg_rst_n"]
-modes  = ["func"]
-reason = "each reset pin enters a two-flop cgh_reset_sync in every domain of each copy that it clears, and is synchronous after it"
-
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_copy*.u_registers.request*", "u_copy*.u_config_sync.acknowledge*", "u_copy*.u_config_sync.status*", "u_copy*.u_reset_core.stage*"]
-reason = "the request and acknowledge toggles, the sticky status bits and the core reset level of each copy each pass a two-flop cgh_sync_bit"
-
-[[crossing]]
-scheme = "qualified"
-from   = ["u_copy*.u_registers.color*", "u_copy*.u_registers.row_shift*", "u_copy*.u_registers.seed*", "u_copy*.u_registers.clear*"]
-reason = "each copy's configuration word is held while its request toggle is in flight, and the core takes it only on the synchronized toggle"
+reason = "each reset pin enters the engines' own two-flop cgh_reset_sync in every domain that it clears, which the engine's sign-off judges as a reset crossing"
 
 # ----------------------------------------------------------------------------
 # Scan
