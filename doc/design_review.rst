@@ -18,8 +18,8 @@ A second pass over the plan found cases R-1 to R-5. Every finding held, and
 each was fixed in the specification before the RTL was written.
 
 The findings are listed below with the test or run that covers each. Bench
-runs are the ``+test=`` entries of ``designs/cgh.json``. A cover marked
-"layout" is a run of the layout milestone, not yet made.
+runs are the ``+test=`` entries of ``designs/cgh.json``, and run numbers
+refer to ``runs/runs.rst``.
 
 2. Findings
 ===========
@@ -55,20 +55,20 @@ DR-5  A configuration register behind a      serious  The synchronized reset ent
       strobe saw no edge during a minimum                                                       four-state check
       reset, and kept its power-up value                                                        (``make check-xprop``)
 DR-6  With the copies touching the pair's    serious  A margin of about 10 um on the west,      Electrical check of ``cgh_pair``
-      west, east and north edges, 262 pair            north and east, and the south strip,      (layout)
-      ports could only sit on the copies'             hold a buffer for every pair port
-      pins, with no buffer between
-DR-7  A hand-built trunk with the tree       serious  The tree builder builds the whole tree    Clock-tree run record with the
-      builder below it leaves gated leaves            from the pin. The project's script        project script's insertion and
-      45 to 65 ps late, 70 to 90 ps of skew           measures insertion, skew and the stream   skew at SS (``runs/gds-1.rst``:
-                                                      register skew                             334 ps, 45 ps, 9.9 ps)
-DR-8  Each copy fed only from the south      serious  The joint level lays the chip's M8 and    ir check of ``cgh_pair`` and of
-      strip drops about 23 mV (3.3%)                  M9 grid over both copies, fed from M9     ``cgh`` (layout)
-                                                      pins
-DR-9  Two copies could use 430 ps each of    minor    A register at every stream pin,           Flat timing of ``cgh_pair`` at SS
-      their cycle at the joint, 860 ps                ``tgt_out_*`` output delay of 450 ps in   and FF and the skew script (layout)
-      against about 630 ps available; hold            the SDC, and stream-register skew
-      at FF failed by 13 ps at 60 ps skew             within 20 ps (spec 10)
+      west, east and north edges, 262 pair            north and east, and the south strip,      in sign-off run 9 (13 of 13, a
+      ports could only sit on the copies'             hold a buffer for every pair port (spec   buffer at each of 1,585 ports)
+      pins, with no buffer between                    11)
+DR-7  A hand-built trunk with the tree       serious  The tree builder builds the whole tree    ``make check-clock`` at SS on run
+      builder below it leaves gated leaves            from the pin. The project's script        7 (``runs/route-2.rst``: 317 ps,
+      45 to 65 ps late, 70 to 90 ps of skew           measures insertion, skew and the stream   36 ps, 16.4 ps)
+                                                      register skew
+DR-8  Each copy fed only from the south      serious  The joint level lays the chip's M8 and    ir check of ``cgh_pair`` in run 9
+      strip drops about 23 mV (3.3%)                  M9 grid over both copies, fed from M9     and of ``cgh`` in run 10
+                                                      pins (spec 11)
+DR-9  Two copies could use 430 ps each of    minor    A register at every stream pin,           ``make check-flat`` on runs 7 and
+      their cycle at the joint, 860 ps                ``tgt_out_*`` output delay of 450 ps in   8: joint setup +264.8 ps at SS,
+      against about 630 ps available; hold            the SDC, and stream-register skew         hold +78.9 ps at FF, 19.5 ps of
+      at FF failed by 13 ps at 60 ps skew             within 20 ps (spec 10)                    skew across the joint
 DR-10 Four stripe-buffer macros side by      minor    The stripe buffer takes the east 165 um,  The placed floorplan and the
       side need about 163 um with their               the column region 75 um and the row       floorplan check in CI
       channels, against 114 um for a third            region 100 um (spec 8)

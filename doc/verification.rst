@@ -103,16 +103,72 @@ Check                          What passes                                  Seen
                                pins, chains, routing layers                 (a pin moved, a macro rotated)
 ``make equiv``                 the last layout netlist equals the RTL       ``make equiv-negative`` (two pins of
                                                                             one gate swapped)
+``make check-scan``            a sequence shifted through all 17 chains of  ``make check-scan-negative`` (two SI
+                               the routed netlist leaves each ``scan_out``  nets swapped in chain 3, chain 16
+                               after the reported length and polarity       claimed one flop longer)
+``make check-clock``           insertion, skew and stream-register skew     a skew limit of 1 ps
+                               within their limits at SS and FF
+``make check-pins``            west and east stream pins equal in layer,    ``make check-pins-negative`` (one
+                               y, track, width and depth, LEF against DEF   ``tgt_out`` pin moved by a track)
+``make check-vt``              SLVT at most 25% of the routed cells         a limit of 1%
+``make check-liberty``         every port's setup and hold slack of the     ``make check-liberty-negative`` (one
+                               Liberty model within 10 ps of the routed     setup arc moved by 20 ps)
+                               engine's, at SS, TT and FF
+``make pair-equiv``            the pair's last layout netlist equals its    ``make pair-equiv-negative`` (two
+                               RTL, with the engine as a black box          bits, and the copies of one input,
+                                                                            crossed)
+``make check-flat``            no setup or hold miss in the flat pair at    ``make check-flat-negative`` (400 ps
+                               SS and FF, across the joint and inside       of setup uncertainty)
+``tb/pair_run.sh``             the pair bench (section 4)                   ``tb/pair_run.sh -c`` (copy 1 checked
+                                                                            against the wrong COLOR)
 ============================== ============================================ ======================================
 
-4. Not Checked
+The figures of these checks on the layouts of runs 7 and 8 are given below.
+
+======================= ================================================================
+Check                   Result
+======================= ================================================================
+``check-scan``          17 chains, 128 bits each, in about 4 s
+``check-clock``         insertion 317.2 ps, skew 36.3 ps, stream skew 16.4 ps at SS
+``check-pins``          51 pairs match, 849 pins agree between LEF and DEF
+``check-vt``            SLVT 4.82% of 131,974 cells
+``check-liberty``       worst difference 0.66 ps (SS), 0.46 ps (TT), 0.41 ps (FF)
+``pair-equiv``          equivalent, 895 outputs and 748 engine pins compared
+``check-flat``          worst setup +1.3 ps, hold +7.1 ps; joint setup +264.8 ps at SS,
+                        joint hold +78.9 ps at FF, joint skew 19.5 ps at SS
+======================= ================================================================
+
+4. Joint Level Bench
+====================
+
+The pair bench ``cgh_pair_tb`` drives the stream into copy 0 and gives each
+copy its own field memory model, register port and hologram checker. Its
+first run programs copy 0 with the workload case (``COLOR`` 1) and copy 1
+with ``tests/cases/pair.json`` (``COLOR`` 2, its own ``SEED`` and
+``ROW_SHIFT``), and checks the whole first subframe of each copy word by
+word. Every cycle, ``tgt_out_*`` must equal ``tgt_in_*`` of six cycles
+earlier. With both copies configured at the same ``cfg_clk`` edges and
+memory models whose timing depends only on their own requests, copy 1 must
+repeat every field request and hologram strobe of copy 0 exactly three
+cycles later, which shows from the ports alone that each copy's feedthrough
+is three cycles. The second run resets each domain in mid-stream. The pair
+bench checks only the first 32 words of the second subframe, and its memory
+models run at fixed timing, which stresses the field interface less than the
+engine bench does.
+
+5. Not Checked
 ==============
 
 These rules of the datasheet have no check yet: an error event in the same
 ``clk`` cycle as a ``STATUS`` clear setting its bit again, a ``STATUS`` read
 returning bits at most 4 ``cfg_clk`` cycles old, and ``cfg_ack`` withheld
-while ``rst_n`` is still low. The testbench has not run on a netlist, and no
-scan shift simulation has been made. Equivalence is proved in functional mode
-only (``scan_en`` held at 0), with glitches and clock crossings unchecked.
+while ``rst_n`` is still low. The gate-level runs of the engine bench are
+not complete (the sign-off command's gate simulation needs about 20 minutes a
+run on the engine's 132,000 cells; see ``runs/``). The scan shift simulation
+has zero delays and checks the shift path only, not capture. Equivalence is
+proved in functional mode only (``scan_en`` held at 0), with glitches and
+clock crossings unchecked. The Liberty check compares each arc at one slew
+and the hand-off loads only. Flat timing uses the flow's own extraction, one
+rule set for SS and FF and no crosstalk.
 At ``LANES = 1`` the RTL elaborates and the unit benches of the front end and
 the corner turn pass, but the top-level testbench runs only at two lanes.
