@@ -95,26 +95,36 @@ set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks clk]
 # ----------------------------------------------------------------------------
 # Scan ports
 # ----------------------------------------------------------------------------
-# The delays only tie each chain's ports to the clock of its flops for the
-# false paths below, since the shift mode times the chains against the tester
-# budget. Chain 16 shifts on cfg_clk.
+# The chains carry data only while scan_en is high, never in functional mode,
+# so the ports keep the tester budget of the shift mode and are false paths.
+# The equivalence proof with scan_en at 0 (make equiv) shows that scan_in
+# reaches no register here, and the chip reads scan_out in shift mode only.
+# Chain 16 shifts on cfg_clk.
+#
+# The layout stages set ::scan_ports_timed and keep these paths with a zero
+# delay instead, because their hold repair runs with scan enable free and
+# must see the scan ports too. Hold does not depend on the period, so that
+# repair covers the shift mode.
 set chain_in  {}
 set chain_out {}
 for {set chain 0} {$chain < 16} {incr chain} {
     lappend chain_in  "scan_in\[$chain\]"
     lappend chain_out "scan_out\[$chain\]"
 }
-set_input_delay  {*}$core     0 [get_ports $chain_in]
-set_output_delay {*}$core     0 [get_ports $chain_out]
-set_input_delay  {*}$register 0 [get_ports {scan_in[16]}]
-set_output_delay {*}$register 0 [get_ports {scan_out[16]}]
-# The chains carry data only while scan_en is high, never in functional mode.
-# The equivalence proof with scan_en at 0 (make equiv) shows that scan_in
-# reaches no register here, and the chip reads scan_out in shift mode only.
-# The layout stages set ::scan_ports_timed and keep these paths, because
-# their hold repair runs with scan enable free and must see the scan ports
-# too. Hold does not depend on the period, so it covers the shift mode.
-if {![info exists ::scan_ports_timed] || !$::scan_ports_timed} {
+if {[info exists ::scan_ports_timed] && $::scan_ports_timed} {
+    set scan_budget 0
+} else {
+    set scan_budget 2000
+}
+set_input_delay  {*}$core     -max $scan_budget [get_ports $chain_in]
+set_input_delay  {*}$core     -min 0            [get_ports $chain_in]
+set_output_delay {*}$core     -max $scan_budget [get_ports $chain_out]
+set_output_delay {*}$core     -min 0            [get_ports $chain_out]
+set_input_delay  {*}$register -max $scan_budget [get_ports {scan_in[16]}]
+set_input_delay  {*}$register -min 0            [get_ports {scan_in[16]}]
+set_output_delay {*}$register -max $scan_budget [get_ports {scan_out[16]}]
+set_output_delay {*}$register -min 0            [get_ports {scan_out[16]}]
+if {!([info exists ::scan_ports_timed] && $::scan_ports_timed)} {
     set_false_path -from [get_ports scan_in]
     set_false_path -to   [get_ports scan_out]
 }

@@ -25,6 +25,19 @@ name = "shift"
 sdc  = ["constraints/cgh_shift.sdc"]
 
 # ----------------------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------------------
+# The scan ports carry no data in functional mode and keep the tester budget
+# of the shift mode there
+[[timing.port]]
+name      = ["scan_in*", "scan_out*"]
+modes     = ["func"]
+input_ns  = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 10.0
+
+# ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------
 # The kit's views serve, but its models are wrong or empty
@@ -43,8 +56,14 @@ model = ["rtl/macros/fakeregfile_64x64.sv"]
 # ----------------------------------------------------------------------------
 # Crossings
 # ----------------------------------------------------------------------------
-# The reset entry keeps to func. The shift mode only shifts the chains and is
-# not searched, so it needs no entry of its own.
+# The reset entry keeps to func, and the shift mode has an entry of its own,
+# because there the synchronizer stages also feed the next scan flop.
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "cfg_rst_n"]
+modes  = ["shift"]
+reason = "while the chains shift, each reset pin still reaches only the first stage of its two-flop cgh_reset_sync, whose stages then also feed the next flop's scan input; the functional entry judges the synchronizers"
+
 [[crossing]]
 scheme = "reset"
 from   = ["rst_n", "cfg_rst_n"]
