@@ -141,7 +141,10 @@ set m9_pitch [expr {round(1000 * ($die_width - 2 * $m9_strap_offset - 2 * $m9_st
 add_pdn_stripe -grid core -layer M9 -width $m9_strap_width -spacing $m9_strap_spacing \
     -pitch $m9_pitch -offset $m9_strap_offset -number_of_straps $m9_strap_count
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M9}
+# The stack from the rails to M9 keeps M3 to M8 at their least width, since a
+# pad as wide as the M9 strap breaks the M7 width rule, and its cuts at a
+# pitch that keeps V6 spacing
+add_pdn_connect -grid core -layers {M2 M9} -cut_pitch $stack_cut_pitch -min_width_layers {M3 M4 M5 M6 M7 M8}
 
 # Over each copy, M8 straps cross its M7 pins and meet the M9 straps above
 define_pdn_grid -name engines -macro -cells [list $engine_cell] -voltage_domains CORE -grid_over_boundary

@@ -54,6 +54,7 @@ set m9_strap_spacing 2.0
 set m9_strap_offset  3.0
 set m9_strap_count   36
 set m8_m9_cut_pitch  0.114
+set stack_cut_pitch  0.114
 # Resistance of M8 and M9 in ohm a square, from the extraction rules
 set m8_resistance    8.4e-3
 set m9_resistance    8.9e-3
