@@ -89,6 +89,9 @@ set delay_macro_gap      6.0
 set delay_macro_centres  {0.34 0.82}
 
 set macro_halo           1.0
+# Supply vias on the macros' pin layer stay this far from their pins
+set macro_pin_layer      M4
+set macro_pin_strip      0.3
 set pin_strip_width      2.0
 
 # ----------------------------------------------------------------------------

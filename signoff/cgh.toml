@@ -56,14 +56,8 @@ model = ["rtl/macros/fakeregfile_64x64.sv"]
 # ----------------------------------------------------------------------------
 # Crossings
 # ----------------------------------------------------------------------------
-# The reset entry keeps to func, and the shift mode has an entry of its own,
-# because there the synchronizer stages also feed the next scan flop.
-[[crossing]]
-scheme = "other"
-from   = ["rst_n", "cfg_rst_n"]
-modes  = ["shift"]
-reason = "while the chains shift, each reset pin still reaches only the first stage of its two-flop cgh_reset_sync, whose stages then also feed the next flop's scan input; the functional entry judges the synchronizers"
-
+# The reset entry keeps to func. The search finds no reset crossing in the
+# shift mode of the engine (run 10), so that mode needs no entry of its own.
 [[crossing]]
 scheme = "reset"
 from   = ["rst_n", "cfg_rst_n"]
