@@ -26,6 +26,11 @@ Run   Record                      Stage        WNS (ps)  TNS (ps) Hold     Overf
 4     ``gds-1.rst``               routing      +40.1     0        +9.3     0          0     22,620               132,279 + 11,464 taps
 4     ``gds-1.rst``               fill, GDS    +40.1     0        +9.3     0          0     22,620               132,279 + 834,565 fillers
 5     ``signoff-1.rst``           sign-off     +47.7     0        -38.6    --         --    22,620               132,279 + 834,565 fillers
+6     ``signoff-2.rst``           sign-off     --        --       --       --         --    22,620               132,279 + 834,565 fillers
+7     ``route-2.rst``             routing      +1.3      0        +7.1     0          0     22,530               131,974 + 11,464 taps
+7     ``route-2.rst``             fill, GDS    +1.3      0        +7.1     0          0     22,530               131,974 + 847,583 fillers
+8     ``pair-1.rst``              pair, GDS    --        --       --       0          0     165                  1,607 + 2 engines
+9     ``signoff-3.rst``           sign-off     +14.7     0        +22.9    --         0     165                  1,607 + 2 engines
 ===== =========================== ============ ========= ======== ======== ========== ===== ==================== ==================
 
 The synthesis slack is the synthesis tool's estimate with ideal clocks and
@@ -41,4 +46,7 @@ global route, and DRC the router's markers.
 
 Run 5 is the sign-off command's timing of run 4's layout on its own
 extraction. Its hold figure is the shift mode's at SS, and functional hold is
-+9.0 ps at FF.
++9.0 ps at FF. Run 6, the first whole sign-off run, was stopped in its gate
+simulation and gave no timing. Runs 8 and 9 are the joint level of two
+engines, whose slacks are those of its ports on the engines' Liberty models;
+its DRC column is the router's, and sign-off's DRC of run 9 is in its record.
