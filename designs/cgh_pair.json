@@ -72,7 +72,9 @@
     ],
     "plusargs": [
       "+test=pair +seed=1",
-      "+test=pair_resets +seed=2"
+      "+test=pair_resets +seed=2",
+      "+test=pair_guard +seed=3",
+      "+test=pair_errors +seed=4"
     ]
   },
   "spec": "doc/spec.rst",

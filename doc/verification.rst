@@ -142,19 +142,42 @@ Check                   Result
 ====================
 
 The pair bench ``cgh_pair_tb`` drives the stream into copy 0 and gives each
-copy its own field memory model, register port and hologram checker. Its
-first run programs copy 0 with the workload case (``COLOR`` 1) and copy 1
-with ``tests/cases/pair.json`` (``COLOR`` 2, its own ``SEED`` and
-``ROW_SHIFT``), and checks the whole first subframe of each copy word by
-word. Every cycle, ``tgt_out_*`` must equal ``tgt_in_*`` of six cycles
-earlier. With both copies configured at the same ``cfg_clk`` edges and
-memory models whose timing depends only on their own requests, copy 1 must
-repeat every field request and hologram strobe of copy 0 exactly three
-cycles later, which shows from the ports alone that each copy's feedthrough
-is three cycles. The second run resets each domain in mid-stream. The pair
-bench checks only the first 32 words of the second subframe, and its memory
-models run at fixed timing, which stresses the field interface less than the
-engine bench does.
+copy its own field memory model, register port and hologram checker. Every
+cycle, ``tgt_out_*`` must equal ``tgt_in_*`` of six cycles earlier. With both
+copies configured at the same ``cfg_clk`` edges and memory models whose timing
+depends only on their own requests, copy 1 must repeat every field request
+and hologram strobe of copy 0 exactly three cycles later, which shows from
+the ports alone that each copy's feedthrough is three cycles. Its runs are
+listed below.
+
+================== ========== ==================================================
+Run                Cycles     What it checks
+================== ========== ==================================================
+``pair``           1,053,490  copy 0 on ``COLOR`` 1 and copy 1 on ``COLOR`` 2,
+                              each with its own ``SEED`` and ``ROW_SHIFT``; the
+                              first subframe of each whole, word by word
+``pair_resets``    31,465     each reset alone and both together in mid-stream
+``pair_guard``     1,077,604  read responses held back 11,704 cycles on three
+                              stripes, odd-length column stalls, the page
+                              overwrite guard and ``COL_DISCARD`` in both
+                              copies, W1C clears, ``rst_n`` in a column pass
+``pair_errors``    41,231     a stray read response (``RSP_ERR``), ``ctw_ready``
+                              low for 200 cycles at copy 0 (``CTW_DROP``) and 32
+                              at copy 1 (no loss), six malformed streams
+================== ========== ==================================================
+
+The runs take about 40 s together. ``tb/pair_run.sh -c`` checks copy 1
+against a case of the wrong ``COLOR`` and ``-d`` holds copy 1's ``ctw_ready``
+low past its limit in ``pair_errors``; both must fail. With the two later
+runs, the pair's mutants went from 25 of 30 caught (run 9) to 28 of 30, and
+from 16 to 17 of 20 in control logic (``signoff run --only mutants``). The
+five survivors were each worked through and change no port of the pair:
+the writer's last-word flag and end condition (9, 94), the column control's
+entry flag (26), a row-pipeline counter that fires on the same cycle (91)
+and the reset phase of a delay schedule that is flushed before any frame
+(108). After the guard has fired, one completed column of the cut subframe
+still leaves, identically in both copies; the datasheet does not say whether
+that column may leave.
 
 5. Not Checked
 ==============

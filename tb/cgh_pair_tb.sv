@@ -654,6 +654,250 @@ module cgh_pair_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Run 3: late read responses and the page overwrite guard
+  // --------------------------------------------------------------------------
+  // Subframes A and B are whole and C is cut short. The response to row 0 of
+  // stripes 1 to 3 of A is held past the row's need, so the column pipelines
+  // of both copies stall with samples in flight. Behind the first hold 64
+  // rows come 4 cycles apart, which gives stalls of odd length. Behind the
+  // other two, row 1 comes alone 8 and 16 cycles late and the rest in a
+  // burst, so a stripe starts with its second row missing. The holds delay
+  // A's pass by far more than the guard needs, and C's first field word ends
+  // it. B's pass then starts, and rst_n cuts it.
+  // Row 0 of a stripe is needed 8,704 cycles after its fill starts
+  localparam int HELD_STRIPES = 3;
+  localparam int HELD_FOR     = 8 * ROW_BEATS + 512 + 3000;
+  localparam int PACED_ROWS [HELD_STRIPES] = '{64, 1, 1};
+  localparam int PACE_GAP   [HELD_STRIPES] = '{4, 8, 16};
+
+  function automatic void hold_row(input logic [16:0] address, input int paced, input int gap);
+    u_memory0.hold_addr  = address;
+    u_memory0.hold_for   = HELD_FOR;
+    u_memory0.paced_rows = paced;
+    u_memory0.pace_gap   = gap;
+    u_memory0.hold_armed = 1;
+    u_memory1.hold_addr  = address;
+    u_memory1.hold_for   = HELD_FOR;
+    u_memory1.paced_rows = paced;
+    u_memory1.pace_gap   = gap;
+    u_memory1.hold_armed = 1;
+  endfunction
+
+  task automatic run_guard();
+    int          entry [2][2];
+    int          tag   [3];
+    int          late;
+    longint      mark;
+    logic        page;
+    logic [31:0] guard_bit;
+
+    watchdog = 1150000;
+    lockstep_on = 1'b1;
+    start_run();
+    u_memory0.read_mode  = READ_WORST;
+    u_memory1.read_mode  = READ_WORST;
+    u_memory0.write_mode = WRITE_ALWAYS;
+    u_memory1.write_mode = WRITE_ALWAYS;
+    program_both(2, 3, 64'h5A17C3E9_0B6D2F48, 1, 3, SEED_DEFAULT);
+
+    u_holo0.expect_subframe("copy 0 pair.0", "tests/cases/pair.0.hex", "", 1, 0, entry[0][0]);
+    u_holo1.expect_subframe("copy 1 workload.0", "tests/cases/workload.0.hex", "", 1, 0,
+                            entry[1][0]);
+    u_holo0.expect_subframe("copy 0 pair.1", "tests/cases/pair.1.hex", "", 0, 1, entry[0][1]);
+    u_holo1.expect_subframe("copy 1 workload.1", "tests/cases/workload.1.hex", "", 0, 1,
+                            entry[1][1]);
+
+    // A and B, extra beats with a late frame mark, then C cut short
+    void'(u_stream.push_wait(first_mark_cycle()));
+    tag[0] = u_stream.push_subframe(0);
+    tag[1] = u_stream.push_subframe(1);
+    late   = u_stream.push_beats(1, SUBFRAME_BEATS, 3300, 0, -1, -1, SUBFRAME_BEATS + 3072);
+    void'(u_stream.push_idle(GAP_MIN + 250));
+    tag[2] = u_stream.push_beats(2, 0, 4 * ROW_BEATS, 1);
+    void'(u_stream.push_idle(GAP_MIN + 250));
+    wait_start(tag[0]);
+    mark = start_of(tag[0]);
+
+    wait_until(mark + 2000);
+    page = u_memory0.write_page;
+    hold_row({page, 10'd0, 6'd1}, PACED_ROWS[0], PACE_GAP[0]);
+
+    // Settings of B
+    wait_until(mark + 100000 + random_range(0, 50000));
+    write_both(REG_ROW_SHIFT, 5, 4);
+    write_both(REG_SEED_LO, 32'h327B23C6, 32'h0B6D2F48);
+    write_both(REG_SEED_HI, 32'h6B8B4567, 32'h5A17C3E9);
+    check_registers("during A");
+    wait_until(mark + SUBFRAME_BEATS - 2000);
+    status_expect(0, 0, "at the end of A");
+
+    // Held rows of the next stripes. The pacing settings are shared by all
+    // responses, so a hold is armed only after the paced rows of the last.
+    for (int stripe = 1; stripe <= HELD_STRIPES; stripe++) begin
+      while (u_memory0.hold_armed || u_memory1.hold_armed) @(posedge clk);
+      wait_until(u_memory1.hold_accept + HELD_FOR + PACED_ROWS[stripe - 1] * PACE_GAP[stripe - 1]
+                 + 8);
+      if (stripe < HELD_STRIPES)
+        hold_row({page, 10'd0, 6'(stripe + 1)}, PACED_ROWS[stripe], PACE_GAP[stripe]);
+    end
+    note($sformatf("last held row of A taken at cycle %0d, %0d words of A out by then",
+                   u_memory0.hold_accept, u_holo0.words[entry[0][0]]));
+
+    wait_stream(late);
+    wait_cycles(80);
+    status_expect(STREAM, STREAM, "after extra beats with a late frame mark");
+    status_clear();
+
+    // Guard at C's first field word
+    wait_stream(tag[2]);
+    wait_cycles(GAP_MIN);
+    guard_bit = injected("guard") ? 0 : COL_DISCARD;
+    status_expect(STREAM | guard_bit, STREAM | guard_bit, "after C cut short");
+    write_both(REG_STATUS, COL_DISCARD, STREAM);
+    status_expect(STREAM, COL_DISCARD, "after clearing one bit in each copy");
+    write_both(REG_STATUS, STREAM, COL_DISCARD);
+    status_expect(0, 0, "after clearing the other bit");
+    for (int copy = 0; copy < 2; copy++)
+      if (words_of(copy, entry[copy][0]) >= HOLO_WORDS || words_of(copy, entry[copy][0]) < 1024)
+        fail($sformatf("copy %0d left %0d words of A, expected an early end", copy,
+                       words_of(copy, entry[copy][0])));
+    note($sformatf("A left %0d of %0d words", u_holo0.words[entry[0][0]], HOLO_WORDS));
+
+    // B's first stripe, then rst_n in its pass
+    wait_words(entry[0][1], 256, longint'(cycle) + 40000);
+    lockstep_on = 1'b0;
+    pulse_reset(1, 0);
+    check_registers("after rst_n in a column pass");
+    status_expect(0, 0, "after rst_n in a column pass");
+    frame_after_reset("after rst_n in a column pass");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Run 4: error events and STATUS in each copy
+  // --------------------------------------------------------------------------
+  // The copies get different events and clears, so that a bit set in one
+  // copy is read clear in the other. A discarded subframe still writes every
+  // row pair that it began, all on page 0.
+  task automatic discarded(input int tag, input int pairs, input longint writes [2],
+                           input string what);
+    longint written;
+    wait_stream(tag);
+    for (int copy = 0; copy < 2; copy++) begin
+      written = (copy == 0 ? u_memory0.writes : u_memory1.writes) - writes[copy];
+      if (written != 2 * 64 * pairs)
+        fail($sformatf("copy %0d wrote %0d field words %s, expected %0d", copy, written, what,
+                       2 * 64 * pairs));
+      if ((copy == 0 ? u_memory0.write_page : u_memory1.write_page) != 1'b0)
+        fail($sformatf("copy %0d wrote on page 1 %s", copy, what));
+    end
+    status_expect(STREAM, STREAM, what);
+    status_clear();
+  endtask
+
+  task automatic run_errors();
+    int     tag;
+    int     idle;
+    longint mark;
+    longint stall_at;
+    longint writes [2];
+    longint lost;
+
+    watchdog = 120000;
+    start_run();
+    u_memory0.read_mode  = READ_WORST;
+    u_memory1.read_mode  = READ_WORST;
+    u_memory0.write_mode = WRITE_ALWAYS;
+    u_memory1.write_mode = WRITE_ALWAYS;
+    u_memory0.allow_gaps = 1;
+    program_both(0, 6, 64'h3C5A96F0_0FA5C3E1, 3, 2, 64'h0003_0000_0000_0000);
+
+    // Stray read response
+    u_memory1.stray_at = longint'(cycle) + 20;
+    wait_cycles(60);
+    status_expect(0, RSP_ERR, "after a stray read response at copy 1");
+
+    // Write-one-to-clear
+    u_memory0.stray_at = longint'(cycle) + 20;
+    void'(u_stream.push_beats(0, 100, 8, 0));
+    wait_cycles(100);
+    status_expect(STREAM | RSP_ERR, STREAM | RSP_ERR, "after stray beats");
+    write_both(REG_STATUS, 0, 0);
+    status_expect(STREAM | RSP_ERR, STREAM | RSP_ERR, "after writing 0");
+    write_both(REG_STATUS, CTW_DROP | COL_DISCARD, 32'hFFFF_FFF6);
+    status_expect(STREAM | RSP_ERR, STREAM | RSP_ERR, "after writing ones to other bits");
+    write_both(REG_STATUS, STREAM, RSP_ERR);
+    status_expect(RSP_ERR, STREAM, "after clearing one bit in each copy");
+    write_both(REG_STATUS, RSP_ERR, STREAM);
+    status_expect(0, 0, "after clearing the other bit");
+
+    // ctw_ready low for 200 cycles at copy 0, at the 32-cycle limit at copy 1
+    writes = '{u_memory0.writes, u_memory1.writes};
+    void'(u_stream.push_wait(first_mark_cycle()));
+    tag  = u_stream.push_beats(1, 0, 6 * ROW_BEATS, 1);
+    idle = u_stream.push_idle(GAP_MIN + 250);
+    wait_start(tag);
+    mark = start_of(tag);
+    wait_until(mark + 2000);
+    stall_at = u_memory0.pair_start_at + 2 * ROW_BEATS + 8;
+    u_memory0.block_from  = stall_at;
+    u_memory0.block_until = stall_at + 200;
+    u_memory1.block_from  = stall_at;
+    u_memory1.block_until = stall_at + 32;
+    if (injected("drop")) begin
+      u_memory1.allow_gaps  = 1;
+      u_memory1.block_until = stall_at + 200;
+    end
+    wait_stream(idle);
+    lost = 6 * 2 * 64 - (u_memory0.writes - writes[0]);
+    note($sformatf("copy 0 lost %0d field words in the stall", lost));
+    if (lost < 1 || lost > 25)
+      fail($sformatf("copy 0 lost %0d field words in a 200-cycle stall", lost));
+    if (u_memory1.writes - writes[1] != 6 * 2 * 64)
+      fail($sformatf("copy 1 wrote %0d field words with ctw_ready at its limit, expected %0d",
+                     u_memory1.writes - writes[1], 6 * 2 * 64));
+    status_expect(STREAM | CTW_DROP, STREAM, "after ctw_ready stalls");
+    write_both(REG_STATUS, CTW_DROP, 0);
+    status_expect(STREAM, STREAM, "after clearing CTW_DROP");
+    status_clear();
+
+    // Malformed streams, each after a legal gap
+    writes = '{u_memory0.writes, u_memory1.writes};
+    void'(u_stream.push_beats(0, 0, 3500, 1, 3072));
+    tag = u_stream.push_idle(GAP_MIN + 250);
+    discarded(tag, 3, writes, "after a missing row mark");
+
+    writes = '{u_memory0.writes, u_memory1.writes};
+    void'(u_stream.push_beats(1, 0, 4500, 1, -1, -1, 4000));
+    tag = u_stream.push_idle(GAP_MIN + 250);
+    discarded(tag, 4, writes, "after an early frame mark");
+
+    writes = '{u_memory0.writes, u_memory1.writes};
+    void'(u_stream.push_beats(2, 0, 5500, 1, -1, 5000));
+    void'(u_stream.push_idle(600));
+    void'(u_stream.push_beats(0, 0, 1500, 1));
+    tag = u_stream.push_idle(GAP_MIN + 250);
+    discarded(tag, 5, writes, "after a misplaced row mark and a short gap");
+
+    writes = '{u_memory0.writes, u_memory1.writes};
+    void'(u_stream.push_beats(3, 0, 2 * ROW_BEATS, 1, 0));
+    tag = u_stream.push_idle(GAP_MIN + 250);
+    discarded(tag, 0, writes, "after a frame mark without a row mark");
+
+    writes = '{u_memory0.writes, u_memory1.writes};
+    void'(u_stream.push_beats(3, 0, 2500, 1));
+    void'(u_stream.push_idle(3));
+    void'(u_stream.push_beats(3, 2503, 600, 0));
+    tag = u_stream.push_idle(GAP_MIN + 250);
+    discarded(tag, 3, writes, "after a gap inside a subframe");
+
+    writes = '{u_memory0.writes, u_memory1.writes};
+    void'(u_stream.push_beats(2, 0, 2 * ROW_BEATS, 1));
+    tag = u_stream.push_idle(GAP_MIN + 250);
+    discarded(tag, 2, writes, "after two row pairs");
+    status_expect(0, 0, "at the end");
+  endtask
+
+  // --------------------------------------------------------------------------
   // Sequencing
   // --------------------------------------------------------------------------
   function automatic longint start_of(int tag);
@@ -669,6 +913,8 @@ module cgh_pair_tb;
     case (test_name)
       "pair":        run_pair();
       "pair_resets": run_resets();
+      "pair_guard":  run_guard();
+      "pair_errors": run_errors();
       default:       fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

@@ -11,13 +11,15 @@ jobs=1
 extra=""
 rebuild=1
 wrong_color=0
+late_ready=0
 out=build/pair_tb
-while getopts "j:x:nco:" option; do
+while getopts "j:x:ncdo:" option; do
   case $option in
     j) jobs=$OPTARG ;;
     x) extra=$OPTARG ;;
     n) rebuild=0 ;;
     c) wrong_color=1 ;;
+    d) late_ready=1 ;;
     o) out=$OPTARG ;;
     *) exit 2 ;;
   esac
@@ -34,6 +36,13 @@ print("\n".join(json.load(open("designs/cgh_pair.json"))["bench"]["plusargs"]))'
 if [ $wrong_color = 1 ]; then
   runs=("+test=pair +seed=1 +expect1=tests/cases/seed_race.0.hex")
 fi
+
+# Copy 1's ctw_ready is also held low beyond its limit, so copy 1 drops
+# words where the run expects none
+if [ $late_ready = 1 ]; then
+  runs=("+test=pair_errors +seed=4 +inject=drop")
+fi
+
 if [ $# -gt 0 ]; then
   runs=("$@")
 fi
@@ -103,6 +112,16 @@ if [ $wrong_color = 1 ]; then
     exit 0
   fi
   echo "wrong COLOR for copy 1 was not caught"
+  exit 1
+fi
+if [ $late_ready = 1 ]; then
+  log=$logs/test=pair_errors,seed=4,inject=drop.log
+  if grep -q '^fail' <<< "$results" &&
+     grep -q 'BENCH FAIL.*copy 1 wrote [0-9]* field words with ctw_ready at its limit' "$log"; then
+    echo "drops at copy 1 fail the run, as they must"
+    exit 0
+  fi
+  echo "drops at copy 1 were not caught"
   exit 1
 fi
 ! grep -q '^fail' <<< "$results"
