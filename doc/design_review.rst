@@ -63,8 +63,9 @@ DR-7  A hand-built trunk with the tree       serious  The tree builder builds th
       45 to 65 ps late, 70 to 90 ps of skew           measures insertion, skew and the stream   36 ps, 16.4 ps)
                                                       register skew
 DR-8  Each copy fed only from the south      serious  The joint level lays the chip's M8 and    ir check of ``cgh_pair`` in run 9
-      strip drops about 23 mV (3.3%)                  M9 grid over both copies, fed from M9     and of ``cgh`` in run 10
-                                                      pins (spec 11)
+      strip drops about 23 mV (3.3%)                  M9 grid over both copies, fed from M9     and of ``cgh`` in run 10, which
+                                                      pins (spec 11)                            misses: 3.1% at the register
+                                                                                                files against 1% (open)
 DR-9  Two copies could use 430 ps each of    minor    A register at every stream pin,           ``make check-flat`` on runs 7 and
       their cycle at the joint, 860 ps                ``tgt_out_*`` output delay of 450 ps in   8: joint setup +264.8 ps at SS,
       against about 630 ps available; hold            the SDC, and stream-register skew         hold +78.9 ps at FF, 19.5 ps of

@@ -31,6 +31,7 @@ Run   Record                      Stage        WNS (ps)  TNS (ps) Hold     Overf
 7     ``route-2.rst``             fill, GDS    +1.3      0        +7.1     0          0     22,530               131,974 + 847,583 fillers
 8     ``pair-1.rst``              pair, GDS    --        --       --       0          0     165                  1,607 + 2 engines
 9     ``signoff-3.rst``           sign-off     +14.7     0        +22.9    --         0     165                  1,607 + 2 engines
+10    ``signoff-4.rst``           sign-off     +7.2      0        +4.6     --         0     22,530               131,974 + 847,583 fillers
 ===== =========================== ============ ========= ======== ======== ========== ===== ==================== ==================
 
 The synthesis slack is the synthesis tool's estimate with ideal clocks and
@@ -50,3 +51,5 @@ extraction. Its hold figure is the shift mode's at SS, and functional hold is
 simulation and gave no timing. Runs 8 and 9 are the joint level of two
 engines, whose slacks are those of its ports on the engines' Liberty models;
 its DRC column is the router's, and sign-off's DRC of run 9 is in its record.
+Run 10 is the first complete whole sign-off run of the engine, on run 7's
+layout; its hold figure is at FF in both modes.
