@@ -185,9 +185,10 @@ that column may leave.
 These rules of the datasheet have no check yet: an error event in the same
 ``clk`` cycle as a ``STATUS`` clear setting its bit again, a ``STATUS`` read
 returning bits at most 4 ``cfg_clk`` cycles old, and ``cfg_ack`` withheld
-while ``rst_n`` is still low. The gate-level runs of the engine bench are
-not complete (the sign-off command's gate simulation needs about 20 minutes a
-run on the engine's 132,000 cells; see ``runs/``). The scan shift simulation
+while ``rst_n`` is still low. The gate-level runs of the engine bench all
+passed in run 10, on the synthesized and the final netlist from four starts
+each, at about 20 minutes a run on the engine's 132,000 cells; they are too
+slow for CI and run only in ``make signoff``. The scan shift simulation
 has zero delays and checks the shift path only, not capture. Equivalence is
 proved in functional mode only (``scan_en`` held at 0), with glitches and
 clock crossings unchecked. The Liberty check compares each arc at one slew
