@@ -25,6 +25,13 @@ The sizing parameter is ``LANES`` (1 or 2). One lane carries one sample a
 cycle through its own phase randomizer, row pipeline and column pipeline. The
 design is built at ``LANES = 2``.
 
+The plan estimated about 80,000 cells. At two lanes synthesis gives 107,034
+cells (17,499 um\ :sup:`2`), and the routed engine holds about 132,000. One
+lane would come near the estimate, at about 55,000 cells, but would double
+the subframe interval to 1,048,576 cycles, over the limit of 524,288, so the
+design keeps two lanes. The sign-off's size check holds the count under a
+ceiling of 160,000 cells.
+
 The main rates at ``LANES = 2`` follow from the image size and the clock.
 
 ========================== ==========================================
@@ -439,7 +446,12 @@ counted as standard cells plus macros over the core. With the estimate of about
 ``40,404 / 0.62 = 65,168 um2``, about 343 x 190 um. The outline is fixed at RTL
 freeze from the measured cell area.
 
-The measured area sets the outline proposed for the freeze. Synthesis gives
+The RTL is frozen at commit ``354bc72``, whose RTL last changed in
+``c21dc17``. A later RTL change names its reason (a report line, a review
+finding or a failing test) in its commit message and in the run record that
+follows it. The outline is fixed with the freeze.
+
+The measured area sets the frozen outline. Synthesis gives
 17,499 um\ :sup:`2` of cells, and the scan swap adds 2,708 um\ :sup:`2`. With
 a growth factor of 1.06 for the clock tree and repair up to routing, the
 expected cell area is 21,419 um\ :sup:`2`, and with the macros the core is
@@ -449,7 +461,8 @@ rounded up to a whole number of 1.728 um, the least common multiple of the
 site width (0.054 um) and the M1 to M7 track pitches. A copy abutted on the
 east then keeps the sites and tracks of the one to its west.
 
-The frozen outline is given below.
+The frozen outline is given below. The sign-off holds the die area to
+75,328 um\ :sup:`2` at most.
 
 ==================== ======================= ======================
 Figure               Value                   Note

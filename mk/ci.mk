@@ -136,7 +136,7 @@ NEGATIVE_DIR = $(CI_DIR)/floorplan_negative
 check-floorplan-negative:
 	@mkdir -p $(NEGATIVE_DIR)
 	$(call FLOORPLAN_CHECK,$(PLACED_DEF)) > $(NEGATIVE_DIR)/good.log 2>&1 || true
-	@for case in pin:pins macro:macros; do \
+	@for case in pin:pins macro:macros outline:outline; do \
 	    name=$${case%%:*}; rule=$${case##*:}; \
 	    python3 tests/floorplan/bad_def.py $$name $(PLACED_DEF) $(NEGATIVE_DIR)/$$name.def || exit 1; \
 	    $(call FLOORPLAN_CHECK,$(NEGATIVE_DIR)/$$name.def) > $(NEGATIVE_DIR)/$$name.log 2>&1; \

@@ -10,6 +10,7 @@ set utilization_room    2.0
 set placed_utilization  72.0
 set target_aspect       1.8
 set aspect_room         0.02
+set frozen_die          {368.064 204.660}
 set top_signal_level    7
 set supply_pin_layer    M7
 set core_chains         16
@@ -192,6 +193,21 @@ if {abs([setting aspect_ratio] - $target_aspect) > 1e-6} {
 verdict aspect [expr {![llength $findings]}] \
     [format "die %.2f x %.2f um (%.3f), core %.3f (%g +- %g)" [microns [$die dx]] [microns [$die dy]] \
         $die_aspect $core_aspect $target_aspect $aspect_room] $findings
+
+# The outline is fixed at RTL freeze
+lassign $frozen_die frozen_width frozen_height
+set die_width  [microns [$die dx]]
+set die_height [microns [$die dy]]
+set findings {}
+if {abs($die_width - $frozen_width) > 1e-4 || abs($die_height - $frozen_height) > 1e-4} {
+    lappend findings [format "the die is %.3f x %.3f um" $die_width $die_height]
+}
+if {[$die xMin] != 0 || [$die yMin] != 0} {
+    lappend findings "the die does not start at the origin"
+}
+verdict outline [expr {![llength $findings]}] \
+    [format "die %.3f x %.3f um, %.0f um2 (frozen %s x %s um)" $die_width $die_height \
+        [expr {$die_width * $die_height}] $frozen_width $frozen_height] $findings
 
 # ----------------------------------------------------------------------------
 # Macros

@@ -104,3 +104,12 @@ load_ff   = 10.0
 [[goal]]
 figure = "bench_subframe_cycles"
 max    = 524288
+
+# ----------------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------------
+
+# Fixed at RTL freeze: 368.064 x 204.660 um, 62% utilization at 1.8:1
+[[goal]]
+figure = "die_area_um2"
+max    = 75328

@@ -7,6 +7,7 @@ import sys
 
 # pin:   tgt_out_valid three M4 tracks (144 units, 0.144 um) above tgt_in_valid
 # macro: the first stripe-buffer macro turned by 90 degrees
+# outline: the die one 1.728 um abutment step wider than the frozen outline
 case, good, bad = sys.argv[1:4]
 text = open(good).read()
 
@@ -16,8 +17,11 @@ if case == "pin":
 elif case == "macro":
     pattern = r"(- \S*u_mem_h0_m0\S* fakeram7_256x256 \+ (?:FIXED|PLACED|FIRM) \( -?\d+ -?\d+ \) )(\w+)( ;)"
     text, count = re.subn(pattern, r"\1W\3", text, count=1)
+elif case == "outline":
+    pattern = r"(DIEAREA \( 0 0 \) \( )(\d+)( \d+ \) ;)"
+    text, count = re.subn(pattern, lambda m: f"{m[1]}{int(m[2]) + 1728}{m[3]}", text, count=1)
 else:
-    sys.exit(f"bad_def: case is pin or macro, not {case}")
+    sys.exit(f"bad_def: case is pin, macro or outline, not {case}")
 
 if count != 1:
     sys.exit(f"bad_def: {good} has no place for the {case} case")
