@@ -223,23 +223,29 @@ module cgh #(
     .out_q      (random_q[0])
   );
 
+  // Both lanes carry the same beats, so lane 1 takes its block marks from lane
+  // 0 rather than from a second, identical delay line.
   cgh_phase_randomizer #(
     .LANE  (1),
-    .TAG_W (TAG_W)
+    .TAG_W (TAG_W),
+    .MARKS (1'b0)
   ) u_random_l1 (
     .clk        (clk),
     .rst        (rst),
-    .in_first   (beat_first && lane_on[1]),
-    .in_tag     (beat_tag),
+    .in_first   (1'b0),
+    .in_tag     ('0),
     .in_reseed  (beat_reseed && lane_on[1]),
     .in_seed    (beat_seed),
     .in_count   (beat_count),
     .in_amp     (lane_amp[1]),
-    .out_first  (random_first[1]),
-    .out_tag    (random_tag[1]),
+    .out_first  (),
+    .out_tag    (),
     .out_i      (random_i[1]),
     .out_q      (random_q[1])
   );
+
+  assign random_first[1] = random_first[0] && lane_on[1];
+  assign random_tag[1]   = random_tag[0];
 
   cgh_fft #(
     .TAG_W (TAG_W)

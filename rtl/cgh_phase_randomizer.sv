@@ -3,7 +3,8 @@
 // ----------------------------------------------------------------------------
 module cgh_phase_randomizer #(
   parameter int LANE  = 0,
-  parameter int TAG_W = 17
+  parameter int TAG_W = 17,
+  parameter bit MARKS = 1'b1
 ) (
   input  logic                    clk,
   input  logic                    rst,
@@ -148,26 +149,31 @@ module cgh_phase_randomizer #(
   // ----------------------------------------------------------------------------
   // Block marks, delayed with the samples
   // ----------------------------------------------------------------------------
-  logic             first_pipe [LATENCY];
-  logic [TAG_W-1:0] tag_pipe   [LATENCY];
+  if (MARKS) begin : g_marks
+    logic             first_pipe [LATENCY];
+    logic [TAG_W-1:0] tag_pipe   [LATENCY];
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      for (int s = 0; s < LATENCY; s++) begin
-        first_pipe[s] <= 1'b0;
-        tag_pipe[s]   <= '0;
-      end
-    end else begin
-      first_pipe[0] <= in_first;
-      tag_pipe[0]   <= in_tag;
-      for (int s = 1; s < LATENCY; s++) begin
-        first_pipe[s] <= first_pipe[s-1];
-        tag_pipe[s]   <= tag_pipe[s-1];
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        for (int s = 0; s < LATENCY; s++) begin
+          first_pipe[s] <= 1'b0;
+          tag_pipe[s]   <= '0;
+        end
+      end else begin
+        first_pipe[0] <= in_first;
+        tag_pipe[0]   <= in_tag;
+        for (int s = 1; s < LATENCY; s++) begin
+          first_pipe[s] <= first_pipe[s-1];
+          tag_pipe[s]   <= tag_pipe[s-1];
+        end
       end
     end
-  end
 
-  assign out_first = first_pipe[LATENCY-1];
-  assign out_tag   = tag_pipe[LATENCY-1];
+    assign out_first = first_pipe[LATENCY-1];
+    assign out_tag   = tag_pipe[LATENCY-1];
+  end else begin : g_no_marks
+    assign out_first = 1'b0;
+    assign out_tag   = '0;
+  end
 
 endmodule

@@ -75,15 +75,6 @@ from   = ["u_registers.color*", "u_registers.row_shift*", "u_registers.seed*", "
 reason = "the configuration word is held while its request toggle is in flight, and the core takes it only on the synchronized toggle"
 
 # ----------------------------------------------------------------------------
-# Registers that synthesis rewrote
-# ----------------------------------------------------------------------------
-# Run 10's rtl check found one register whose next state differs from the
-# RTL's, while the equivalence proof of the same netlist (make equiv) passes
-[[retimed]]
-registers = ["u_random_l1.tag_pipe*"]
-reason    = "synthesis rewrites the next state of lane 1's first tag stage from registers that it proves equal from reset on; the project's equivalence proof of the routed netlist against the RTL passes"
-
-# ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 [[inserted]]
