@@ -38,7 +38,7 @@ twice the throughput limit of 524,288 cycles. ``LANES`` therefore stays at 2.
 The cell area is 9% above the plan's estimate of 16,000 um2, while the count
 is 34% above 80,000, because ASAP7 cells are small. At 107,000 cells the
 engine is near the size of about 110,000 cells that a whole sign-off run fits
-on this machine, so the next milestone runs it with fewer parallel jobs.
+on this machine, so a whole run of it takes fewer parallel jobs.
 
 3. Outline
 ==========

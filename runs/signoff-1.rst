@@ -52,6 +52,6 @@ a hold budget of 0, so the path must outlast the clock's insertion at that
 flop plus the hold time. The flow repairs hold against the functional
 constraints, in which the scan inputs are false paths, so these paths were
 never repaired. The fix is to give the flow's hold repair the shift mode's
-input budgets on ``scan_in`` (or a delay cell at each scan input), which is
-work of the next milestone. The miss stands in ``signoff/pending`` under
+input budgets on ``scan_in`` (or a delay cell at each scan input), which
+this run did not make. The miss stands in ``signoff/pending`` under
 ``cgh:slack``.

@@ -64,8 +64,8 @@ mV on VSS at ``u_row_fft_l1.u_delay_256``. A register file draws its current
 through its M4 rails from the 0.12 um M5 straps that cross it, at a pitch of
 5.4 um, so each rail has one or two vias of each net. The fix is a grid over
 the register files of their own (wider M5 straps, or M6 straps and vias
-straight to the rails), which is the next milestone's work. The drop stands
-in ``signoff/pending``.
+straight to the rails), which this run did not make. The drop stands in
+``signoff/pending``.
 
 After run 10, fill removes the grid vias that stand within 0.3 um of a
 macro's pin strip (see run 9's M4.S.2 markers). That takes one via of each
