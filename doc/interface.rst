@@ -131,6 +131,17 @@ memory slower than its contract), in the word order 0, 8, 4, 12, 2, 10, 6, 14, 1
 16,384 words take about 524,288 cycles. A subframe whose column pass ends early
 leaves fewer words, and one that was discarded leaves none.
 
+A pass that the page overwrite guard ends (``STATUS.COL_DISCARD``) still
+delivers the columns that the column pipelines have already read whole from
+the stripe buffer. These are the last two columns read whole, and the column
+before them if its words have not all left yet, so 32 to 48 words of the cut
+subframe leave after the guard acts. They leave whole, correct and in their
+normal order. The column that each lane is reading and every later column of
+the pass never leave. The guard acts when the engine takes the first field
+word of the subframe that reuses the page into its write queue. That is at the
+latest one cycle after the word is first offered on ``ctw_*``, and earlier when
+the word waits in the queue.
+
 5. Register Port
 ================
 
@@ -142,10 +153,21 @@ A transfer starts when ``cfg_req`` is high. ``cfg_we``, ``cfg_addr`` and
 been given. The engine ends the transfer by raising ``cfg_ack`` for exactly one
 ``cfg_clk`` cycle, with ``cfg_rdata`` valid in that cycle for a read (0 for a
 write). The next transfer starts in the cycle after ``cfg_ack`` if ``cfg_req``
-is still high. A read is acknowledged within 4 ``cfg_clk`` cycles. A write to a
-register that the core uses is acknowledged once the core holds the new value,
-within 4 ``cfg_clk`` cycles plus 8 ``clk`` cycles. ``cfg_ack`` is withheld
-during ``cfg_rst_n`` and while the configuration is resent after ``rst_n``.
+is still high. The engine takes a transfer at the end of the ``cfg_clk`` cycle
+in which it starts, or, while ``cfg_ack`` is withheld, once the withholding
+ends. A read is acknowledged within 4 ``cfg_clk`` cycles. A write to a register
+that the core uses is acknowledged once the core holds the new value, within 4
+``cfg_clk`` cycles plus 8 ``clk`` cycles.
+
+``cfg_ack`` is withheld during ``cfg_rst_n``, and from the fall of ``rst_n``
+until the configuration has been resent after it rises. The register block
+sees ``rst_n`` through two ``clk`` and two ``cfg_clk`` stages, so a transfer
+taken just before the fall can still end, but no ``cfg_clk`` edge later than 2
+``clk`` cycles plus 3 ``cfg_clk`` cycles after the fall samples ``cfg_ack``
+high. A transfer held on the port during ``rst_n``, or started in the first
+``cfg_clk`` cycle after it rises, waits for the resend and then completes as at
+any other time. A read returns the register, which ``rst_n`` does not change,
+and a write is acknowledged once the core holds the new value.
 
 5.2 Registers
 -------------
@@ -195,11 +217,27 @@ from the last values that it holds. The outcomes where requests meet are these:
   of the two subframes, whole.
 - Writes take effect in the order of their acknowledges. A read returns the
   value of the last acknowledged write to its register.
-- A ``STATUS`` write clears the written bits in the core once it is
-  acknowledged. An error event in the same ``clk`` cycle as the clear, or
-  later, sets its bit again, so an event is never lost. A ``STATUS`` read
-  issued after the acknowledge of a clear returns the cleared bits as 0 unless
-  an event set them again. A ``STATUS`` read otherwise returns bits at most 4
-  ``cfg_clk`` cycles old.
+- An error event sets its bit at the second rising ``clk`` edge after the
+  engine samples its cause. The cause of ``STREAM`` is the cycle on
+  ``tgt_in_*`` that breaks a rule or carries a stray beat, and that of
+  ``RSP_ERR`` the cycle with the stray ``ctr_rsp_valid``. ``CTW_DROP`` and
+  ``COL_DISCARD`` have their causes inside the engine.
+- A ``STATUS`` write clears the written bits at the third rising ``clk`` edge
+  after the ``cfg_clk`` edge that takes it, before it is acknowledged. An event
+  whose cause is sampled at the first rising ``clk`` edge after that
+  ``cfg_clk`` edge meets the clear in the same cycle and sets its bit again.
+  Later events set it as well and earlier ones are cleared, so no event
+  sampled after the write was taken is lost. Where the two edges fall within
+  the setup window of the synchronizer, the clear can act one ``clk`` cycle
+  later. A ``STATUS`` read issued after the acknowledge of a clear returns the
+  cleared bits as 0 unless an event set them again.
+- A ``STATUS`` read returns the bits as they stood at the second ``cfg_clk``
+  edge before the one that takes it. It therefore shows every event whose
+  cause was sampled more than 2 ``clk`` cycles plus 2 ``cfg_clk`` cycles
+  before that edge, and no later one. With ``clk`` at least twice as fast as
+  ``cfg_clk`` the bits are at most 4 ``cfg_clk`` cycles old. A read taken at
+  the fourth ``cfg_clk`` edge after the cause, or later, shows the event, one
+  taken at the third shows it if the first came more than 2 ``clk`` cycles
+  after the cause, and one taken earlier does not.
 - After ``rst_n`` the configuration is resent before any frame mark is
   accepted, so the core never runs on values other than those read back.

@@ -393,9 +393,11 @@ D between the end of a row pass and the start of its column pass.
 The row pass of subframe n+2 writes the page of subframe n again from its first
 row pair. When the writer takes the first word of a subframe for page P while
 the reader has not yet requested every row of page P for an older subframe, the
-older subframe's column pass ends at once. The columns then in the column
-pipelines and all later columns of that pass are not output, its outstanding
-read responses are not written, and ``STATUS.COL_DISCARD`` is set. The reader fetches
+older subframe's column pass ends at once. Columns already read whole from
+the stripe buffer finish their transform and leave on ``holo_*`` (two or
+three columns, interface section 4). Every later column of that pass is not
+output, its outstanding read responses are not written, and
+``STATUS.COL_DISCARD`` is set. The reader fetches
 stripe 63 during the drain of stripe 62, which ends ``8,192 + L - D`` cycles
 before that first write, so the guard acts only after D has grown by about
 8,000 cycles through late responses.

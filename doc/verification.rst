@@ -32,14 +32,19 @@ Run                              Cycles     Checks
                                             two holograms in full, ``subframe_cycles``
 ``resets``                       1,607,626  ``rst_n`` and ``cfg_rst_n`` alone in traffic,
                                             an access in the first cycle after each, the
-                                            programmed color used after ``rst_n``
+                                            programmed color used after ``rst_n``, a
+                                            ``ROW_SHIFT`` write in the first cycle after
+                                            ``rst_n`` reaching the core
 ``reset_sweep`` (two seeds)      81,504     resets at minimum length, alone and together,
                                  71,402     swept over every cycle of a register transfer,
                                             from random traffic and with every enable low,
-                                            a frame mark after each core reset
+                                            a frame mark after each core reset, a read
+                                            held through ``rst_n``, ``STATUS`` clears
+                                            meeting events, ``STATUS`` read age
 ``ctw_guard``                    1,585,038  write queue overflow (error, no hang), the page
                                             guard ending a pass early, the next subframe
-                                            right under the contract's write pattern
+                                            right under the contract's write pattern, the
+                                            columns that leave after the guard
 ``malformed``                    1,702,666  early and late frame mark, missing row mark,
                                             short gap, the truncated subframe whose page an
                                             older pass still reads, paced read responses
@@ -47,7 +52,8 @@ Run                              Cycles     Checks
                                             ``SEED_LO`` alone, the register map, W1C, a late
                                             stripe 0
 ``slow_core``                    about      ``clk`` at 20 ns, STATUS cleared and read back
-                                 12,000     at once, minimum resets
+                                 12,000     at once, minimum resets, ``STATUS`` clears
+                                            meeting events, ``STATUS`` read age
 ================================ ========== ===============================================
 
 The sign-off command's last bench run gave ``bench_subframe_cycles`` of
@@ -175,20 +181,62 @@ five survivors were each worked through and change no port of the pair:
 the writer's last-word flag and end condition (9, 94), the column control's
 entry flag (26), a row-pipeline counter that fires on the same cycle (91)
 and the reset phase of a delay schedule that is flushed before any frame
-(108). After the guard has fired, one completed column of the cut subframe
-still leaves, identically in both copies; the datasheet does not say whether
-that column may leave.
+(108). After the guard has fired, the columns of the cut subframe that were read
+whole still leave, identically in both copies (32 words), as the datasheet
+allows.
 
 5. Not Checked
 ==============
 
-These rules of the datasheet have no check yet: an error event in the same
-``clk`` cycle as a ``STATUS`` clear setting its bit again, a ``STATUS`` read
-returning bits at most 4 ``cfg_clk`` cycles old, and ``cfg_ack`` withheld
-while ``rst_n`` is still low. The gate-level runs of the engine bench all
-passed in run 10, on the synthesized and the final netlist from four starts
-each, at about 20 minutes a run on the engine's 132,000 cells; they are too
-slow for CI and run only in ``make signoff``. The scan shift simulation
+The rules of the datasheet on ``STATUS`` timing, on ``cfg_ack`` during
+``rst_n`` and on the columns that leave after the page overwrite guard are now
+checked in the engine bench. The checks are listed below with their runs and
+the bad input that each was seen to fail on.
+
+======================== ==================================== ================= ================================
+Rule                     Check                                Runs              Seen to fail on
+======================== ==================================== ================= ================================
+``STATUS`` clear         a stray response and a stray beat    ``reset_sweep``,  the clear given priority over a
+                         planned from 2 ``clk`` cycles before ``slow_core``     set in the same cycle (RTL
+                         to 2 after the first ``clk`` edge                      copy), ``+inject=collision``
+                         after the ``cfg_clk`` edge that
+                         takes the clear, until each bit has
+                         met the clear one cycle early, in
+                         that cycle and one cycle late
+``STATUS`` read age      ``RSP_ERR`` raised in eight ``clk``  ``reset_sweep``,  a third synchronizer stage on
+                         phases and read back at every        ``slow_core``     the status bits (RTL copy),
+                         ``cfg_clk`` edge after it, each read                   ``+inject=age``
+                         against the bits two edges before
+                         it, and against 4 edges at the
+                         rated clocks
+``cfg_ack`` in ``rst_n`` no ``cfg_ack`` later than 2 ``clk``  every run of      the register block answering
+                         plus 3 ``cfg_clk`` cycles into       both benches      during ``rst_n`` (RTL copy)
+                         ``rst_n``
+Held through ``rst_n``   a read raised in ``rst_n`` and held  ``reset_sweep``   the same RTL copy
+                         through it, with the right value
+First write after reset  a ``ROW_SHIFT`` write in the first   ``resets``        a write of 6 in place of 7
+                         ``cfg_clk`` cycle after ``rst_n``,                     (bench copy), which fails on
+                         seen in the next hologram                              the next hologram
+Columns after the guard  32 to 48 words of the cut subframe   ``ctw_guard``     every column in the pipelines
+                         after the first field word of the                      killed (RTL copy),
+                         overwriting subframe is offered                        ``+inject=cut``
+======================== ==================================== ================= ================================
+
+On the RTL the clear trials met each bit one cycle early, in the collision
+cycle and one cycle late in both reset sweeps and at 20 ns, with no trial on a
+shared edge. At the rated clocks a read at the third ``cfg_clk`` edge after the
+event showed it in 11 of 15 trials, and every read from the fourth edge on
+showed it. At 20 ns the event first showed at the eleventh edge. Both the
+engine and each pair copy left 32 words of the cut subframe after the guard.
+
+The collision is checked for ``STREAM`` and ``RSP_ERR`` only, because the
+causes of ``CTW_DROP`` and ``COL_DISCARD`` lie inside the engine. Zero-delay
+simulation cannot show the synchronizer resolving late when the two clock
+edges nearly meet. The three-column case after the guard is not reached. The
+gate-level runs of the engine bench all passed in run 10, on the synthesized
+and the final netlist from four starts each, at about 20 minutes a run on the
+engine's 132,000 cells; they are too slow for CI and run only in
+``make signoff``. The scan shift simulation
 has zero delays and checks the shift path only, not capture. Equivalence is
 proved in functional mode only (``scan_en`` held at 0), with glitches and
 clock crossings unchecked. The Liberty check compares each arc at one slew

@@ -189,6 +189,22 @@ module cgh_tb;
   always @(posedge clk) cycle <= cycle + 1;
   always @(posedge cfg_clk) cfg_cycle <= cfg_cycle + 1;
 
+  // Edge order of the two clocks. An edge is known by the counter value that
+  // it reads, and each edge records how many edges of the other clock came
+  // before it. Edges in the same time step each count the other as later.
+  localparam int EDGES = 1024;
+
+  longint cfg_before_clk [EDGES];
+  longint clk_before_cfg [EDGES];
+
+  always @(posedge clk) cfg_before_clk[cycle % EDGES] = longint'(cfg_cycle);
+  always @(posedge cfg_clk) clk_before_cfg[cfg_cycle % EDGES] = longint'(cycle);
+
+  function automatic bit same_step(longint clk_edge, longint cfg_edge);
+    return cfg_before_clk[clk_edge % EDGES] == cfg_edge
+        && clk_before_cfg[cfg_edge % EDGES] == clk_edge;
+  endfunction
+
   always @(posedge clk)
     if (cycle == watchdog) begin
       error_limit = error_count + 1;
@@ -334,19 +350,23 @@ module cgh_tb;
   // --------------------------------------------------------------------------
   // A reset starts anywhere in a clk cycle and ends just after a clk edge.
   // With first_access the first cycle after rst_n carries a frame mark, a
-  // stray read response and a register read, and the first cycle after
-  // cfg_rst_n a register read. The frame mark and the response are queued one
-  // edge ahead, because the stream and memory models drive on clk edges.
+  // stray read response and a register transfer, and the first cycle after
+  // cfg_rst_n a register transfer. The frame mark and the response are queued
+  // one edge ahead, because the stream and memory models drive on clk edges.
   logic [31:0] first_value;
   bit          first_done;
+  bit          first_acked;
   bit          background_stop = 0;
   logic [7:0]  first_address = REG_ID;
+  bit          first_write   = 0;
+  logic [31:0] first_data    = '0;
 
-  task automatic first_read();
+  task automatic first_transfer();
     first_done = 0;
     fork
       begin
-        u_cfg.read(first_address, first_value, 1);
+        u_cfg.transfer(first_write, first_address, first_data, first_value, first_acked, 1);
+        if (first_write && first_acked) model_write(first_address, first_data);
         first_done = 1;
       end
     join_none
@@ -385,7 +405,7 @@ module cgh_tb;
         cfg_rst_n  = 1'b1;
         block_done = 1;
         model_defaults();
-        if (first_access && core_done) first_read();
+        if (first_access && core_done) first_transfer();
       end
       if (!core_done && longint'(cycle) + 1 - clk_start >= core_clk &&
           longint'(cfg_cycle) - cfg_start >= core_cfg) begin
@@ -399,7 +419,7 @@ module cgh_tb;
         rst_n       = 1'b1;
         core_done   = 1;
         released_at = longint'(cycle);
-        if (first_access && block_done) first_read();
+        if (first_access && block_done) first_transfer();
       end
     end
   endtask
@@ -549,12 +569,19 @@ module cgh_tb;
     if (u_holo.words[entry[0]] < 64)
       fail($sformatf("only %0d hologram words before rst_n", u_holo.words[entry[0]]));
     note($sformatf("rst_n after %0d words of resets.0", u_holo.words[entry[0]]));
+
+    // ROW_SHIFT goes to 5 before rst_n and back to 7 by a write in the first
+    // cycle after it. The core gets 5 from the resend, so resets.1 shows
+    // whether the write reached it.
+    reg_write(REG_ROW_SHIFT, 5);
     first_address = REG_ROW_SHIFT;
+    first_write   = 1;
+    first_data    = 7;
     pulse_reset(1, 0, 0, 1);
     while (!first_done) @(posedge clk);
     #0.02;
-    if (first_value != 7)
-      fail($sformatf("ROW_SHIFT read in the first cycle after rst_n is %h, expected 7", first_value));
+    first_write = 0;
+    if (!first_acked) fail("ROW_SHIFT write in the first cycle after rst_n not acknowledged");
     check_registers("after rst_n");
 
     // Events in the first cycles after rst_n may or may not count, so STATUS
@@ -629,6 +656,179 @@ module cgh_tb;
       if (random32() % 2 == 0) reg_write(address, random32());
       else reg_check(address, "in random traffic");
     end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // STATUS clear against events, and the age of STATUS reads
+  // --------------------------------------------------------------------------
+  // A clear acts on events sampled before the first clk edge after the
+  // cfg_clk edge that takes the write. Each trial sets RSP_ERR and STREAM,
+  // plans a stray response and a stray beat near that clk edge and clears
+  // both bits. The plan can miss by a cycle, so the offsets are taken from
+  // the edge counts afterwards, and trials go on until each bit has met the
+  // clear one cycle early, in the collision cycle and one cycle late.
+  task automatic status_collision();
+    logic [31:0] bits    [2];
+    int          offset  [2];
+    int          met     [2][3];
+    int          ahead;
+    int          plan;
+    int          tag;
+    int          id;
+    int          trials;
+    int          skipped;
+    bit          covered;
+    bit          done;
+    longint      clear_edge;
+    longint      planned;
+    longint      taken;
+    longint      first_clk;
+    logic [31:0] expected;
+    logic [31:0] data;
+
+    bits    = '{RSP_ERR, STREAM};
+    for (int b = 0; b < 2; b++)
+      for (int o = 0; o < 3; o++) met[b][o] = 0;
+    ahead   = int'($ceil(4.0 * clk_period / cfg_period));
+    if (ahead < 1) ahead = 1;
+    trials  = 0;
+    skipped = 0;
+    covered = 0;
+    status_clear(ALL_STATUS);
+    status_expect(0, "before the clear trials");
+
+    while (trials < 5 || !covered) begin
+      if (trials == 25) begin
+        fail("STATUS clears did not meet events at offsets -1, 0 and +1 of both bits");
+        return;
+      end
+      plan = trials % 5 - 2;
+      trials++;
+
+      // Both bits set well ahead of the clear
+      u_memory.stray_at = longint'(cycle) + 3;
+      void'(u_stream.push_beats(0, 7000, 1, 0));
+      wait_cycles(24);
+      status_expect(STREAM | RSP_ERR, "before a clear");
+
+      // Events near the planned collision, then the clear
+      @(posedge cfg_clk);
+      #0.05;
+      clear_edge = longint'(cfg_cycle) + ahead - 1;
+      planned    = longint'(cycle) + longint'($floor(real'(ahead) * cfg_period / clk_period));
+      u_memory.stray_at = planned + plan;
+      void'(u_stream.push_wait(planned - plan));
+      tag = u_stream.push_beats(0, 7000, 1, 0);
+      while (longint'(cfg_cycle) < clear_edge) begin
+        @(posedge cfg_clk);
+        #0.05;
+      end
+      id = u_cfg.post(1'b1, REG_STATUS, STREAM | RSP_ERR, 1);
+      u_cfg.collect(id, data, done);
+
+      // Read back once both events have had time to set their bits, which
+      // at a slow clk is after the acknowledge
+      wait_start(tag);
+      wait_until((planned + plan > start_of(tag) ? planned + plan : start_of(tag)) + 3);
+      u_cfg.read(REG_STATUS, data);
+
+      taken     = u_cfg.started_at(id);
+      first_clk = clk_before_cfg[taken % EDGES];
+      offset[0] = int'(planned + plan - first_clk);
+      offset[1] = int'(u_stream.start_cycle[tag] - first_clk);
+      if (same_step(first_clk, taken)) begin
+        skipped++;
+      end else begin
+        expected = 0;
+        foreach (bits[b]) begin
+          if (offset[b] > 0 || (offset[b] == 0 && !injected("collision"))) expected |= bits[b];
+          if (offset[b] >= -1 && offset[b] <= 1) met[b][offset[b] + 1]++;
+        end
+        if ((data & (STREAM | RSP_ERR)) != expected)
+          fail($sformatf("STATUS %h after a clear met RSP_ERR at %0d and STREAM at %0d, %s %h",
+                         data, offset[0], offset[1], "expected", expected));
+      end
+      status_clear(ALL_STATUS);
+      status_expect(0, "after a clear trial");
+
+      covered = 1;
+      for (int b = 0; b < 2; b++)
+        for (int o = 0; o < 3; o++) if (met[b][o] == 0) covered = 0;
+    end
+    note($sformatf("STATUS clear trials %0d, %0d on a shared edge", trials, skipped));
+    note($sformatf("clears met RSP_ERR at -1/0/+1 %0d/%0d/%0d times, STREAM %0d/%0d/%0d times",
+                   met[0][0], met[0][1], met[0][2], met[1][0], met[1][1], met[1][2]));
+  endtask
+
+  // A read returns STATUS as sampled at the cfg_clk edge two before the one
+  // that takes it, and an event sets its bit at the second clk edge after it
+  // is sampled. Each trial raises RSP_ERR in one of eight clk phases and
+  // reads STATUS back to back from the next cfg_clk edge or the one after,
+  // so that together the trials read at every edge after the event.
+  task automatic status_age();
+    int          reads;
+    int          id     [$];
+    int          total  [17];
+    int          shown  [17];
+    int          age;
+    longint      event_edge;
+    longint      first_cfg;
+    longint      taken;
+    bit          done;
+    bit          seen;
+    bit          due;
+    logic [31:0] data;
+    string       figure;
+
+    reads = 2 + int'($ceil((11.0 * clk_period + 3.0 * cfg_period) / (2.0 * cfg_period)));
+    for (int k = 0; k < 17; k++) begin
+      total[k] = 0;
+      shown[k] = 0;
+    end
+    status_clear(ALL_STATUS);
+    status_expect(0, "before the age trials");
+
+    for (int trial = 0; trial < 16; trial++) begin
+      @(posedge cfg_clk);
+      #0.05;
+      event_edge = longint'(cycle) + 2 + trial / 2;
+      u_memory.stray_at = event_edge;
+      if (trial % 2 == 1) begin
+        @(posedge cfg_clk);
+        #0.05;
+      end
+      id.delete();
+      id.push_back(u_cfg.post(1'b0, REG_STATUS, '0, 1));
+      for (int i = 1; i < reads; i++) id.push_back(u_cfg.post(1'b0, REG_STATUS, '0));
+
+      foreach (id[i]) begin
+        u_cfg.collect(id[i], data, done);
+        taken = u_cfg.started_at(id[i]);
+        seen  = (data & RSP_ERR) != 0;
+        due   = clk_before_cfg[(taken - (injected("age") ? 1 : 2)) % EDGES] >= event_edge + 3;
+        if (!same_step(event_edge + 2, taken - 2) && seen != due)
+          fail($sformatf("STATUS read at cfg_clk edge %0d shows RSP_ERR %b, expected %b %s %0d",
+                         taken, seen, due, "for the event at clk edge", event_edge));
+        first_cfg = cfg_before_clk[event_edge % EDGES];
+        age       = int'(taken - first_cfg) + 1;
+        if (!same_step(event_edge, first_cfg) && age >= 1 && age <= 16) begin
+          total[age]++;
+          if (seen) shown[age]++;
+          if (2.0 * clk_period <= cfg_period && ((age >= 4 && !seen) || (age <= 2 && seen)))
+            fail($sformatf("STATUS read at cfg_clk edge %0d after an event shows RSP_ERR %b", age,
+                           seen));
+        end
+      end
+      status_clear(RSP_ERR);
+      status_expect(0, "after an age trial");
+    end
+
+    figure = "";
+    for (int k = 1; k <= 16; k++)
+      if (total[k] > 0) figure = {figure, $sformatf(" %0d:%0d/%0d", k, shown[k], total[k])};
+    note($sformatf("STATUS reads showing an event, by cfg_clk edge after it:%s", figure));
+    if (total[3] == 0 || total[4] == 0)
+      fail("no STATUS read at the third or fourth cfg_clk edge after an event");
   endtask
 
   task automatic run_reset_sweep();
@@ -726,6 +926,25 @@ module cgh_tb;
       reg_write(REG_ROW_SHIFT, 5);
       reg_check(REG_ROW_SHIFT, "after an idle reset");
     end
+
+    // A read raised a few cfg_clk cycles into a long rst_n stays on the port
+    // through the rest of it and through the resend
+    fork
+      pulse_reset(1, 0, 0);
+      begin
+        logic [31:0] data;
+        wait_cycles(24);
+        u_cfg.read(REG_ROW_SHIFT, data, 1);
+        if (data != model_shift)
+          fail($sformatf("ROW_SHIFT read held through rst_n is %h, expected %h", data,
+                         model_shift));
+      end
+    join
+    wait_cycles(50);
+    after_reset(1, "after a read held through rst_n");
+
+    status_collision();
+    status_age();
   endtask
 
   // --------------------------------------------------------------------------
@@ -734,12 +953,35 @@ module cgh_tb;
   // Subframe A loses words in a 200-cycle ctw_ready stall, and slow reads
   // hold its column pass back until subframe C overwrites its page. B runs
   // with ctw_ready 32 cycles low and 8 high throughout.
+
+  // Words of the cut subframe that leave after the cycle in which the first
+  // field word of the overwriting subframe is offered, up to the next frame
+  bit          cut_armed = 0;
+  bit          cut_open  = 0;
+  logic [16:0] cut_addr  = '0;
+  longint      cut_offer = -1;
+  int          cut_words = 0;
+
+  always @(posedge clk) begin
+    if (cut_open && holo_valid) begin
+      if (holo_frame) cut_open = 0;
+      else cut_words++;
+    end
+    if (cut_armed && ctw_valid && ctw_addr == cut_addr) begin
+      cut_armed = 0;
+      cut_open  = 1;
+      cut_offer = longint'(cycle);
+    end
+  end
+
   task automatic run_ctw_guard();
     int          entry [2];
     int          tag   [3];
     longint      mark  [3];
     logic        page_a;
     logic [63:0] stale;
+    int          cut_least;
+    int          cut_most;
 
     watchdog = 1800000;
     start_run();
@@ -760,6 +1002,8 @@ module cgh_tb;
     // after the first word of a row pair and drops words of its low stripes
     wait_until(mark[0] + 100000);
     page_a = u_memory.write_page;
+    cut_addr  = {page_a, 16'd0};
+    cut_armed = 1;
     u_memory.block_from  = u_memory.pair_start_at + 2 * ROW_BEATS + 8;
     u_memory.block_until = u_memory.block_from + 200;
     wait_until(mark[0] + 110000);
@@ -798,6 +1042,19 @@ module cgh_tb;
       fail($sformatf("subframe A left %0d words, expected an early end", u_holo.words[entry[0]]));
     note($sformatf("subframe A left %0d of %0d words, %0d compared", u_holo.words[entry[0]],
                    HOLO_WORDS, u_holo.compared[entry[0]]));
+
+    // The two or three columns already read whole leave after the guard
+    cut_least = injected("cut") ? 0 : 32;
+    cut_most  = injected("cut") ? 16 : 48;
+    if (cut_offer < 0) begin
+      fail("the first field word of subframe C was never offered");
+    end else begin
+      note($sformatf("subframe A left %0d words after C's first field word at cycle %0d", cut_words,
+                     cut_offer));
+      if (cut_words < cut_least || cut_words > cut_most)
+        fail($sformatf("subframe A left %0d words after the guard, expected %0d to %0d", cut_words,
+                       cut_least, cut_most));
+    end
   endtask
 
   // --------------------------------------------------------------------------
@@ -1055,6 +1312,9 @@ module cgh_tb;
       status_take(ALL_STATUS, expected, $sformatf("after stray traffic %0d", i));
     end
 
+    status_collision();
+    status_age();
+
     // Resets at their minimum length in both clocks
     pulse_reset(1, 0, 1);
     wait_cycles(20);
@@ -1070,6 +1330,7 @@ module cgh_tb;
   initial begin
     #0;
     u_cfg.write_limit = 4 + int'($floor(8.0 * clk_period / cfg_period));
+    u_cfg.core_ack_limit = 3 + int'($ceil((2.0 * clk_period + 0.05) / cfg_period));
     if (injected("latency")) u_cfg.read_limit = 0;
     note($sformatf("test %s seed %0d clk %0.4f ns cfg_clk %0.4f ns", test_name, seed, clk_period,
                    cfg_period));

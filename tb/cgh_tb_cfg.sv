@@ -19,9 +19,12 @@ module cgh_tb_cfg
   timeunit 1ns;
   timeprecision 1ps;
 
-  // Acknowledge bounds in cfg_clk cycles
-  int          write_limit  = 5;
-  int          read_limit   = 4;
+  // Acknowledge bounds in cfg_clk cycles. An acknowledge can still be seen
+  // up to core_ack_limit edges into rst_n, while the reset reaches the
+  // register block through two clk and two cfg_clk stages.
+  int          write_limit    = 5;
+  int          read_limit     = 4;
+  int          core_ack_limit = 4;
 
   // --------------------------------------------------------------------------
   // Transfers
@@ -46,6 +49,7 @@ module cgh_tb_cfg
   int          completed = 0;
   logic [31:0] results   [RING];
   bit          finished  [RING];
+  longint      started   [RING];
 
   initial begin
     cfg_req   = 1'b0;
@@ -72,6 +76,11 @@ module cgh_tb_cfg
       requests.push_back(request);
     end
     return request.id;
+  endfunction
+
+  // First cfg_clk edge at which the port showed a transfer
+  function automatic longint started_at(int id);
+    return started[id % RING];
   endfunction
 
   task automatic collect(input int id, output logic [31:0] result, output bit done);
@@ -143,6 +152,7 @@ module cgh_tb_cfg
   bit          resend        = 0;
   bit          ack_last      = 0;
   int          reset_edges   = 0;
+  int          core_edges    = 0;
   longint      acks          = 0;
   longint      longest_read  = 0;
   longint      longest_write = 0;
@@ -157,6 +167,8 @@ module cgh_tb_cfg
     if (!rst_n) resend = 1;
     if (!cfg_rst_n) reset_edges++;
     else reset_edges = 0;
+    if (!rst_n) core_edges++;
+    else core_edges = 0;
     if (!cfg_rst_n || !rst_n) exempt = 1;
 
     if (checks_on && cfg_ack) begin
@@ -165,6 +177,8 @@ module cgh_tb_cfg
         fail("cfg_ack during cfg_rst_n");
       else if (!cfg_req && reset_edges == 0)
         fail("cfg_ack without cfg_req");
+      if (core_edges > core_ack_limit)
+        fail($sformatf("cfg_ack %0d cfg_clk cycles into rst_n", core_edges));
       if (ack_last)
         fail("cfg_ack high for more than one cfg_clk cycle");
       if (pending && cfg_we && cfg_rdata != 0)
@@ -188,6 +202,7 @@ module cgh_tb_cfg
       if (!pending) begin
         pending    = 1;
         start_edge = now;
+        started[current.id % RING] = now;
         start_we   = cfg_we;
         exempt     = resend || !rst_n;
       end
