@@ -169,25 +169,37 @@ $(GDS_DIR)/$(DESIGN).gds: $(GDS_DIR)/inputs.sha256
 # ----------------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------------
-# LEF and Liberty of the routed engine, each corner's Liberty in a session of
-# its own, on the flow's extraction of the routed wires
+# LEF and Liberty of the routed engine, each mode and corner's Liberty in a
+# session of its own, on the flow's extraction of the routed wires
 VIEWS_DIR    := $(BUILD)/views
+VIEW_MODES   := func shift
 VIEW_CORNERS := ss tt ff
 
+# Functional models keep the plain name (cgh_ss.lib), and the models of any
+# other mode carry its name (cgh_shift_ss.lib)
+view_lib  = $(VIEWS_DIR)/$(DESIGN)_$(if $(filter func,$(1)),,$(1)_)$(2).lib
+VIEW_LIBS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(call view_lib,$(mode),$(corner))))
+
+# One session: mode and corner. The flow's setup reads the constraints named
+# by SDC_FUNC, so each mode's session points it at the file of that mode.
+view_session = start=$$SECONDS; log=$(VIEWS_DIR)/views_$(1)_$(2).log; \
+    SDC_FUNC=constraints/$(DESIGN)_$(1).sdc STAGE_DIR=$(VIEWS_DIR) STAGE_INPUT=$(FILL_DIR)/fill.odb \
+    VIEW_SPEF=$(ROUTE_DIR)/route.spef VIEW_MODE=$(1) VIEW_CORNER=$(2) VIEW_LIB=$(call view_lib,$(1),$(2)) \
+    VIEW_LEF=$(if $(filter func.tt,$(1).$(2)),$(VIEWS_DIR)/$(DESIGN).lef) $(PNR) -log $$log $(FLOW_DIR)/views.tcl \
+    > /dev/null 2>&1 && test -s $(call view_lib,$(1),$(2)) \
+    || { echo "views: the $(1) model of $(2) stopped"; grep -E 'ERROR|Error' $$log | tail -5; exit 1; }; \
+    echo "views: $(1) model of $(2) in $$((SECONDS - start)) s";
+
 $(VIEWS_DIR)/inputs.sha256: $(FILL_DIR)/fill.odb FORCE
-	$(call stamp,$< $(ROUTE_DIR)/route.spef $(FLOW_SETUP) flow/views.tcl,$(VIEW_CORNERS))
+	$(call stamp,$< $(ROUTE_DIR)/route.spef $(FLOW_SETUP) flow/views.tcl,$(VIEW_MODES) $(VIEW_CORNERS))
+
+$(VIEWS_DIR)/$(DESIGN).lef: SHELL := /bin/bash
 
 $(VIEWS_DIR)/$(DESIGN).lef: $(VIEWS_DIR)/inputs.sha256
 	find $(@D) -mindepth 1 -not -name inputs.sha256 -delete
-	for corner in $(VIEW_CORNERS); do \
-	    lef=$$([ $$corner = tt ] && echo $@); \
-	    STAGE_DIR=$(@D) STAGE_INPUT=$(FILL_DIR)/fill.odb VIEW_SPEF=$(ROUTE_DIR)/route.spef \
-	    VIEW_CORNER=$$corner VIEW_LEF=$$lef $(PNR) -log $(@D)/views_$$corner.log $(FLOW_DIR)/views.tcl \
-	        > /dev/null 2>&1 || { grep -E 'ERROR|Error' $(@D)/views_$$corner.log | tail -5; exit 1; }; \
-	    test -s $(@D)/$(DESIGN)_$$corner.lib || exit 1; \
-	done
+	@$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(call view_session,$(mode),$(corner))))
 	@test -s $@
-	@ls -l $(@D)/*.lib $@
+	@ls -l $(VIEW_LIBS) $@
 
 views: $(VIEWS_DIR)/$(DESIGN).lef
 
@@ -200,7 +212,7 @@ HANDOFF_DIR := $(BUILD)/handoff
 handoff: $(GDS_DIR)/$(DESIGN).gds $(VIEWS_DIR)/$(DESIGN).lef
 	$(MAKE) --no-print-directory check-pins
 	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)
-	cp $(GDS_DIR)/$(DESIGN).gds $(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/*.lib $(VIEWS_DIR)/*.arrival.tcl \
+	cp $(GDS_DIR)/$(DESIGN).gds $(VIEWS_DIR)/$(DESIGN).lef $(VIEW_LIBS) $(VIEWS_DIR)/*.arrival.tcl \
 	    $(VIEWS_DIR)/pin_report.rst $(FILL_DIR)/$(DESIGN).v $(SDC_FILES) $(HANDOFF_DIR)/
 	cp $(ROUTE_DIR)/route.spef $(HANDOFF_DIR)/$(DESIGN).spef
 	@ls $(HANDOFF_DIR)

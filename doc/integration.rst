@@ -23,10 +23,14 @@ Abstract            ``cgh.lef``                  the routed layout, every
                                                  routing layer blocked over the
                                                  die but at the pins
 Timing, SS          ``cgh_ss.lib``               routed layout and its
-                                                 extraction, one corner a
-                                                 session
+                                                 extraction, functional mode,
+                                                 one corner a session
 Timing, TT          ``cgh_tt.lib``               as above
 Timing, FF          ``cgh_ff.lib``               as above
+Shift timing, SS    ``cgh_shift_ss.lib``         as above, shift mode
+                                                 (section 6)
+Shift timing, TT    ``cgh_shift_tt.lib``         as above
+Shift timing, FF    ``cgh_shift_ff.lib``         as above
 Netlist             ``cgh.v``                    the filled layout, without
                                                  taps and fillers
 Parasitics          ``cgh.spef``                 the flow's extraction of the
@@ -39,14 +43,29 @@ Clock arrival       ``cgh_CORNER.arrival.tcl``   the mean arrival at the
 Pin report          ``pin_report.rst``           the LEF and the final DEF
 =================== ============================ ==============================
 
-Each Liberty model is written in a session that holds only its own corner,
-from constraints without a driving cell, so that no arc counts a driver and
-the fast model holds the fast clock-to-output times. The models' setup and
-hold checks already hold the 5% and 10% derates of the constraints, while
-their delay arcs do not, so a level above derates the model's cell delays by
-5% as it does its own cells. ``make check-liberty`` times the routed engine
-flat and its model under the same constraints at each corner, and the two
-agree port by port within 0.7 ps, against the 10 ps allowed (run 7).
+Each Liberty model is written in a session that holds only its own mode and
+corner, from constraints without a driving cell, so that no arc counts a
+driver and the fast model holds the fast clock-to-output times. The
+functional models (libraries ``cgh_ss``, ``cgh_tt`` and ``cgh_ff``) are
+written from ``cgh_func.sdc`` and the shift models (``cgh_shift_ss`` and so
+on) from ``cgh_shift.sdc``, each with ``cgh_common.sdc``. Both sets describe
+the same cell ``cgh``, so a level above reads the set of the mode that it
+times. The models' setup and hold checks already hold the 5% and 10% derates
+of the constraints, while their delay arcs do not, so a level above derates
+the model's cell delays by 5% as it does its own cells.
+
+``make check-liberty`` times the routed engine flat and its model under the
+same constraints in each mode and at each corner, and compares the setup and
+hold slack of every port at each of its clocks, against a limit of 10 ps.
+The worst differences on the layout of run 7 are given below.
+
+====== ============== ==============
+Corner Functional     Shift
+====== ============== ==============
+SS     0.66 ps        0.66 ps
+TT     0.46 ps        0.46 ps
+FF     0.41 ps        0.45 ps
+====== ============== ==============
 
 2. Placement and Abutment
 =========================
@@ -88,9 +107,9 @@ east stream registers 16.4 ps at SS and 14.4 ps at FF (run 7,
 4. Port Budgets
 ===============
 
-Every input and output is timed against the mean clock arrival at the
-engine's registers. The budgets below are the time that the chip takes
-outside the engine.
+Every input and output but ``scan_en`` (section 6) and the resets (section
+7) is timed against the mean clock arrival at the engine's registers. The
+budgets below are the time that the chip takes outside the engine.
 
 ========================== ========== ======================================
 Ports                      Budget     Note
@@ -100,14 +119,8 @@ Ports                      Budget     Note
 ``ctw_*``, ``ctr_*``       345 ps     field memory interface
 ``holo_*``                 310 ps     hologram output
 ``cfg_*``                  2.5 ns     on ``cfg_clk``
-``rst_n``, ``cfg_rst_n``   689.6 ps   bound only, synchronized inside
-``scan_*``                 2 ns       shift mode, tester at 200 MHz
+``scan_in``, ``scan_out``  2 ns       shift mode, tester at 200 MHz
 ========================== ========== ======================================
-
-The reset bounds are ``set_max_delay -ignore_clock_latency`` in the
-constraints, which a Liberty model cannot hold. A level above that times the
-resets on the model reads about one clock insertion more slack than the
-engine has, so it must keep its own bound on the reset paths.
 
 5. Power
 ========
@@ -137,7 +150,73 @@ Chains Clock         Length     ``scan_out``
 The chain of each ``scan_in`` bit, and its polarity, stand in the layout's
 chain report (``build/cgh/place/scan_chains.rpt``). ``make check-scan`` shifts
 a sequence through every chain of the routed netlist. ``scan_en`` must be low
-in functional mode. The Liberty models are written for the functional mode,
-so they have no arc from ``scan_in``, and the arcs to ``scan_out`` are
-functional ones that a level above must leave out. The shift mode is timed
-inside the engine only.
+in functional mode.
+
+The functional models have no arc from ``scan_in``, and their arcs to
+``scan_out`` must be left out by a level above, because the functional
+constraints make the scan ports false paths. The chip times its chains
+through the engine on the shift models, whose scan arcs are listed below.
+Each chain's ports are timed to the clock that shifts it.
+
+=================== ===================== ===========================
+Pins                Arcs                  Clock
+=================== ===================== ===========================
+``scan_in[15:0]``   setup, hold           ``clk``
+``scan_in[16]``     setup, hold           ``cfg_clk``
+``scan_out[15:0]``  clock to output       ``clk``
+``scan_out[16]``    clock to output       ``cfg_clk``
+``scan_en``         setup, hold           ``clk`` and ``cfg_clk``
+=================== ===================== ===========================
+
+The ``scan_en`` arcs end at the scan enable of every flip-flop and clock gate.
+``cgh_shift.sdc`` holds ``scan_en`` high by case analysis, which leaves these
+checks untimed, so the shift models are written with ``scan_en`` free. A
+level above that holds ``scan_en`` high in shift mode disables the arcs in the
+same way, and one that times the edges of ``scan_en`` around capture uses
+them. Every other pin carries the same arcs in both sets of models.
+
+7. Resets
+=========
+
+``rst_n`` resets the core domain and ``cfg_rst_n`` the register domain. Each
+reset pin enters only the first stage of two-flop synchronizers, listed
+below, and the synchronized reset is synchronous from there on, so the chip
+may assert and release the pins at any time. The table gives the engine's
+own part of each path at SS, from the pin through the setup time of the
+first stage.
+
+============== =============================== =========== ===============
+Pin            First stage                     Clock       Engine's part
+============== =============================== =========== ===============
+``rst_n``      ``u_reset_core.stage[0]``       ``clk``     41.4 ps
+``cfg_rst_n``  ``u_reset_cfg_core.stage[0]``   ``clk``     39.4 ps
+``cfg_rst_n``  ``u_reset_cfg.stage[0]``        ``cfg_clk`` 35.3 ps
+============== =============================== =========== ===============
+
+In both modes the engine's constraints bound each reset path to one core
+cycle, 689.6 ps from the pin, with ``set_max_delay -ignore_clock_latency``,
+and drop its hold check with ``set_false_path -hold``, because an
+asynchronous input has no hold requirement. The chip must keep this bound
+over the whole path from its own reset source to the first stage. It
+constrains its part to each pin in the same way, with
+``set_max_delay -ignore_clock_latency`` and ``set_false_path -hold``, and
+with a bound of at most 648 ps, which is 689.6 ps less the largest part
+inside the engine.
+
+The models of both modes carry no hold arc for the resets. They do carry a
+setup arc from each reset pin to the clock of each of its synchronizers,
+which times the path as data against the clock pin. That arc counts the
+engine's clock insertion (section 3), which the bound ignores, so a level
+above that times the resets on it reads about one insertion more slack than
+the engine has. The chip must therefore take its reset bound from this
+section, not from the models.
+
+Both clocks must run during either reset, and each reset must be held for
+at least the length below.
+
+============== ============================================
+Reset          Minimum length
+============== ============================================
+``rst_n``      32 ``clk`` cycles and 4 ``cfg_clk`` cycles
+``cfg_rst_n``  4 ``cfg_clk`` cycles and 8 ``clk`` cycles
+============== ============================================

@@ -118,8 +118,9 @@ Check                          What passes                                  Seen
                                y, track, width and depth, LEF against DEF   ``tgt_out`` pin moved by a track)
 ``make check-vt``              SLVT at most 25% of the routed cells         a limit of 1%
 ``make check-liberty``         every port's setup and hold slack of the     ``make check-liberty-negative`` (one
-                               Liberty model within 10 ps of the routed     setup arc moved by 20 ps)
-                               engine's, at SS, TT and FF
+                               Liberty models within 10 ps of the routed    setup arc of a functional model and
+                               engine's, at SS, TT and FF in both modes     one hold arc of a shift model, each
+                                                                            moved by 20 ps)
 ``make pair-equiv``            the pair's last layout netlist equals its    ``make pair-equiv-negative`` (two
                                RTL, with the engine as a black box          bits, and the copies of one input,
                                                                             crossed)
@@ -138,7 +139,8 @@ Check                   Result
 ``check-clock``         insertion 317.2 ps, skew 36.3 ps, stream skew 16.4 ps at SS
 ``check-pins``          51 pairs match, 849 pins agree between LEF and DEF
 ``check-vt``            SLVT 4.82% of 131,974 cells
-``check-liberty``       worst difference 0.66 ps (SS), 0.46 ps (TT), 0.41 ps (FF)
+``check-liberty``       worst difference 0.66 ps (SS), 0.46 ps (TT), 0.41 ps (FF);
+                        shift 0.66, 0.46 and 0.45 ps
 ``pair-equiv``          equivalent, 895 outputs and 748 engine pins compared
 ``check-flat``          worst setup +1.3 ps, hold +7.1 ps; joint setup +264.8 ps at SS,
                         joint hold +78.9 ps at FF, joint skew 19.5 ps at SS

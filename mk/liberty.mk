@@ -2,6 +2,7 @@
 # liberty.mk : hand-off Liberty against the routed engine's timing
 # ----------------------------------------------------------------------------
 LIBERTY_DIR     := $(BUILD)/liberty
+LIBERTY_MODES   := $(VIEW_MODES)
 LIBERTY_CORNERS := $(VIEW_CORNERS)
 LIBERTY_LIMIT   := 10
 LIBERTY_THREADS := 4
@@ -11,13 +12,10 @@ LIBERTY_LEF     := $(VIEWS_DIR)/$(DESIGN).lef
 LIBERTY_SCRIPT  := scripts/liberty_ports.tcl
 
 # The views must have been written from these files as they stand
-LIBERTY_SOURCES := $(LIBERTY_DB) $(LIBERTY_SPEF) $(SDC_FUNC) constraints/$(DESIGN)_common.sdc
+LIBERTY_SOURCES := $(LIBERTY_DB) $(LIBERTY_SPEF) $(SDC_FILES) flow/views.tcl
 
-# Negative case: a copy of one model with the setup check of one input pin
-# moved later by twice the limit
-LIBERTY_SHIFT_CORNER := ss
-LIBERTY_SHIFT_PIN    := tgt_in_valid
-LIBERTY_SHIFT_TYPE   := setup_rising
+# Negative cases: a copy of one model with one check of one input pin moved
+# later by twice the limit
 LIBERTY_SHIFT        := 20
 LIBERTY_NEGATIVE_DIR := $(LIBERTY_DIR)/negative
 
@@ -32,7 +30,7 @@ check-liberty check-liberty-negative: PNR_THREADS = $(LIBERTY_THREADS)
 # Only the outputs of the layout and views are read here, never rebuilt, so
 # a missing or stale one stops the check
 define liberty_inputs
-	@for file in $(LIBERTY_DB) $(LIBERTY_SPEF) $(LIBERTY_LEF) $(foreach corner,$(LIBERTY_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).lib); do \
+	@for file in $(LIBERTY_DB) $(LIBERTY_SPEF) $(LIBERTY_LEF) $(VIEW_LIBS); do \
 	    test -f $$file || { echo "check-liberty: $$file is missing"; exit 1; }; \
 	done
 	@for file in $(LIBERTY_SOURCES); do \
@@ -41,13 +39,18 @@ define liberty_inputs
 	done
 endef
 
-# One side of the corner in $$corner: flat or model, folder, model Liberty
-liberty_session = start=$$SECONDS; log=$(2)/$(1)_$$corner.log; \
-    LIBERTY_SIDE=$(1) LIBERTY_CORNER=$$corner LIBERTY_DIR=$(2) LIBERTY_MODEL=$(3) LIBERTY_LEF=$(LIBERTY_LEF) \
-    LIBERTY_DB=$(LIBERTY_DB) LIBERTY_SPEF=$(LIBERTY_SPEF) $(PNR) -log $$log $(LIBERTY_SCRIPT) > /dev/null 2>&1 \
-    && ! grep -q '^\[ERROR' $$log && test -s $(2)/$(1)_$$corner.ports \
-    || { echo "check-liberty: the $(1) timing of $$corner stopped"; grep -E 'ERROR|Error' $$log | tail -5; exit 1; }; \
-    echo "check-liberty: $(1) timing of $$corner in $$((SECONDS - start)) s"
+# One side: flat or model, mode, corner, folder, model Liberty. Each mode
+# reads its own constraints, as the views did.
+liberty_session = start=$$SECONDS; log=$(4)/$(1)_$(2)_$(3).log; \
+    SDC_FUNC=constraints/$(DESIGN)_$(2).sdc LIBERTY_SIDE=$(1) LIBERTY_MODE=$(2) LIBERTY_CORNER=$(3) \
+    LIBERTY_DIR=$(4) LIBERTY_MODEL=$(5) LIBERTY_LEF=$(LIBERTY_LEF) LIBERTY_DB=$(LIBERTY_DB) \
+    LIBERTY_SPEF=$(LIBERTY_SPEF) $(PNR) -log $$log $(LIBERTY_SCRIPT) > /dev/null 2>&1 \
+    && ! grep -q '^\[ERROR' $$log && test -s $(4)/$(1)_$(2)_$(3).ports \
+    || { echo "check-liberty: the $(1) timing of $(2) $(3) stopped"; grep -E 'ERROR|Error' $$log | tail -5; exit 1; }; \
+    echo "check-liberty: $(1) timing of $(2) $(3) in $$((SECONDS - start)) s";
+
+# Both sides: mode, corner, folder, model Liberty
+liberty_sides = $(call liberty_session,flat,$(1),$(2),$(3),) $(call liberty_session,model,$(1),$(2),$(3),$(4))
 
 # ----------------------------------------------------------------------------
 # Check
@@ -55,28 +58,34 @@ liberty_session = start=$$SECONDS; log=$(2)/$(1)_$$corner.log; \
 check-liberty:
 	$(liberty_inputs)
 	@rm -rf $(LIBERTY_DIR) && mkdir -p $(LIBERTY_DIR)
-	@for corner in $(LIBERTY_CORNERS); do \
-	    $(call liberty_session,flat,$(LIBERTY_DIR),); \
-	    $(call liberty_session,model,$(LIBERTY_DIR),$(VIEWS_DIR)/$(DESIGN)_$$corner.lib); \
-	done
-	python3 scripts/compare_liberty.py --limit $(LIBERTY_LIMIT) $(LIBERTY_DIR) $(LIBERTY_CORNERS)
+	@$(foreach mode,$(LIBERTY_MODES),$(foreach corner,$(LIBERTY_CORNERS),$(call liberty_sides,$(mode),$(corner),$(LIBERTY_DIR),$(call view_lib,$(mode),$(corner)))))
+	python3 scripts/compare_liberty.py --limit $(LIBERTY_LIMIT) $(addprefix --mode ,$(LIBERTY_MODES)) $(LIBERTY_DIR) $(LIBERTY_CORNERS)
 
-# The shifted pin's setup must be the one and only miss
-check-liberty-negative:
-	$(liberty_inputs)
-	@rm -rf $(LIBERTY_NEGATIVE_DIR) && mkdir -p $(LIBERTY_NEGATIVE_DIR)
-	python3 scripts/shift_liberty.py $(VIEWS_DIR)/$(DESIGN)_$(LIBERTY_SHIFT_CORNER).lib \
-	    $(LIBERTY_NEGATIVE_DIR)/$(DESIGN)_$(LIBERTY_SHIFT_CORNER).lib --pin $(LIBERTY_SHIFT_PIN) \
-	    --timing-type $(LIBERTY_SHIFT_TYPE) --shift $(LIBERTY_SHIFT)
-	@corner=$(LIBERTY_SHIFT_CORNER); \
-	$(call liberty_session,flat,$(LIBERTY_NEGATIVE_DIR),); \
-	$(call liberty_session,model,$(LIBERTY_NEGATIVE_DIR),$(LIBERTY_NEGATIVE_DIR)/$(DESIGN)_$$corner.lib)
-	@log=$(LIBERTY_NEGATIVE_DIR)/compare.log; \
-	python3 scripts/compare_liberty.py --limit $(LIBERTY_LIMIT) $(LIBERTY_NEGATIVE_DIR) $(LIBERTY_SHIFT_CORNER) > $$log 2>&1; \
+# ----------------------------------------------------------------------------
+# Negative cases
+# ----------------------------------------------------------------------------
+# One case: mode, corner, pin, timing group, and the check that must be the
+# one and only miss
+define liberty_negative
+	@rm -rf $(LIBERTY_NEGATIVE_DIR)/$(1) && mkdir -p $(LIBERTY_NEGATIVE_DIR)/$(1)
+	python3 scripts/shift_liberty.py $(call view_lib,$(1),$(2)) \
+	    $(LIBERTY_NEGATIVE_DIR)/$(1)/$(notdir $(call view_lib,$(1),$(2))) --pin '$(3)' \
+	    --timing-type $(4) --shift $(LIBERTY_SHIFT)
+	@$(call liberty_sides,$(1),$(2),$(LIBERTY_NEGATIVE_DIR)/$(1),$(LIBERTY_NEGATIVE_DIR)/$(1)/$(notdir $(call view_lib,$(1),$(2))))
+	@log=$(LIBERTY_NEGATIVE_DIR)/$(1)/compare.log; \
+	python3 scripts/compare_liberty.py --limit $(LIBERTY_LIMIT) --mode $(1) $(LIBERTY_NEGATIVE_DIR)/$(1) $(2) > $$log 2>&1; \
 	status=$$?; cat $$log; \
 	misses=$$(grep -E '^ +MISS ' $$log); \
 	if [ $$status -ne 1 ] || ! grep -q '^LIBERTY FAIL' $$log || [ $$(grep -c . <<< "$$misses") -ne 1 ] \
-	    || ! grep -qE '^ +MISS $(LIBERTY_SHIFT_PIN) +setup ' <<< "$$misses"; then \
-	    echo "check-liberty-negative: the shifted model did not fail at $(LIBERTY_SHIFT_PIN) setup alone"; exit 1; \
+	    || ! awk -v pin='$(3)' -v check=$(5) '$$2 == pin && $$4 == check { found = 1 } END { exit !found }' <<< "$$misses"; then \
+	    echo "check-liberty-negative: the shifted $(1) model did not fail at $(3) $(5) alone"; exit 1; \
 	fi; \
-	echo "check-liberty-negative: the shifted model fails at $(LIBERTY_SHIFT_PIN) setup alone, as it must"
+	echo "check-liberty-negative: the shifted $(1) model fails at $(3) $(5) alone, as it must"
+endef
+
+# A functional model's setup at the core clock, and the hold of the chain
+# that shifts on the register clock
+check-liberty-negative:
+	$(liberty_inputs)
+	$(call liberty_negative,func,ss,tgt_in_valid,setup_rising,setup)
+	$(call liberty_negative,shift,ss,scan_in[16],hold_rising,hold)

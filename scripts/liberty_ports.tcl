@@ -3,6 +3,7 @@
 # ----------------------------------------------------------------------------
 set flow_dir $::env(FLOW_DIR)
 set side     $::env(LIBERTY_SIDE)
+set mode     $::env(LIBERTY_MODE)
 set corner   $::env(LIBERTY_CORNER)
 set out_dir  $::env(LIBERTY_DIR)
 
@@ -13,7 +14,7 @@ set corners [list $corner [dict get $view_corners $corner]]
 set ::sdc_without_drivers 1
 set ::clock_tree_built    1
 
-set budget_file $out_dir/budgets_$corner.sdc
+set budget_file $out_dir/budgets_${mode}_$corner.sdc
 set wrapper     cgh_wrapper
 set instance    u_engine
 # A path count per group that takes in every endpoint of a port
@@ -29,16 +30,28 @@ proc port_ends {port path_delay {group_count 1}} {
     find_timing_paths $through $port -path_delay $path_delay -group_path_count $group_count -endpoint_path_count 1
 }
 
-# Worst slack of a port in ps, or "untimed" where no path is constrained
-proc port_slack {port path_delay} {
+# The clock of a path end is that of the port's delay. A port without one
+# (a reset) takes the clock of the register at the end.
+proc end_clock {port end} {
+    set clock [get_property $end startpoint_clock]
+    if {$clock eq "" || [get_property $port direction] eq "output"} {
+        set clock [get_property $end endpoint_clock]
+    }
+    get_name $clock
+}
+
+# Worst slack of a port by clock, in ps. A clock with no constrained path
+# is missing from the result.
+proc port_slacks {port path_delay} {
     set slacks {}
     foreach end [port_ends $port $path_delay] {
-        lappend slacks [get_property $end slack]
+        set clock [end_clock $port $end]
+        set slack [get_property $end slack]
+        if {![dict exists $slacks $clock] || $slack < [dict get $slacks $clock]} {
+            dict set slacks $clock $slack
+        }
     }
-    if {![llength $slacks]} {
-        return untimed
-    }
-    format %.2f [tcl::mathfunc::min {*}$slacks]
+    dict map {clock slack} $slacks {format %.2f $slack}
 }
 
 # Ports of the engine, or pins of the model, other than the clocks. A pin
@@ -94,38 +107,41 @@ if {$side eq "flat"} {
     error "LIBERTY_SIDE must be flat or model, not '$side'"
 }
 
+# The shift models are written with scan enable free, so both sides lift
+# its case analysis alike
+if {$mode eq "shift"} {
+    unset_case_analysis [get_ports $scan_enable]
+} elseif {$mode ne "func"} {
+    error "LIBERTY_MODE must be func or shift, not '$mode'"
+}
+
 # ----------------------------------------------------------------------------
 # Hand-off timing
 # ----------------------------------------------------------------------------
-# A port is expected to have a setup or hold check where the hand-off
-# constraints time one. The clock of a port is that of its delay. A reset
-# has none and takes the clocks of the registers that it reaches (cfg_rst_n
-# enters a synchronizer in each domain).
-set expected    {}
-set port_clocks {}
+# A port is expected to have a setup or hold check at a clock where the
+# hand-off constraints time one. A reset reaches a clock by its registers
+# (cfg_rst_n enters a synchronizer in each domain).
+#
+# Scan enable has no budget in the shift constraints, which hold it high.
+# With the case analysis lifted, it is timed from both clocks here, as a
+# tester drives it.
+if {$side eq "flat" && $mode eq "shift"} {
+    set enable [get_ports $scan_enable]
+    set_input_delay 0 -clock $core_clock $enable
+    set_input_delay 0 -clock $register_clock -add_delay $enable
+}
+
+set expected {}
 if {$side eq "flat"} {
     foreach name [data_ports] {
         set port [get_ports $name]
-        set checks {}
-        foreach {check path_delay} {setup max hold min} {
-            if {[llength [port_ends $port $path_delay]]} {
-                lappend checks $check
-            }
-        }
         set clocks {}
-        foreach end [port_ends $port min_max $all_ends] {
-            set clock [get_property $end startpoint_clock]
-            if {$clock eq "" || [get_property $port direction] eq "output"} {
-                set clock [get_property $end endpoint_clock]
-            }
-            if {[get_name $clock] ni $clocks} {
-                lappend clocks [get_name $clock]
+        foreach {check path_delay} {setup max hold min} {
+            foreach end [port_ends $port $path_delay $all_ends] {
+                dict set clocks [end_clock $port $end] $check 1
             }
         }
-        dict set expected $name $checks
-        if {[llength $clocks]} {
-            dict set port_clocks $name $clocks
-        }
+        dict set expected $name [dict map {clock checks} $clocks {dict keys $checks}]
     }
 }
 
@@ -188,11 +204,11 @@ set_false_path -from [get_clocks $register_clock] -to [get_clocks $core_clock]
 # first delay replaces the hand-off's own.
 if {$side eq "flat"} {
     set file [open $budget_file w]
-    puts $file "# Port budgets of the comparison, $corner"
-    dict for {name clocks} $port_clocks {
+    puts $file "# Port budgets of the comparison, $mode mode, $corner"
+    dict for {name clocks} $expected {
         set command [expr {[get_property [get_ports $name] direction] eq "input" ? "set_input_delay" : "set_output_delay"}]
         set add ""
-        foreach clock $clocks {
+        foreach clock [dict keys $clocks] {
             puts $file [format "%s 0 -clock %s%s \[get_ports {%s}\]" $command $clock $add $name]
             set add " -add_delay"
         }
@@ -204,25 +220,45 @@ read_sdc $budget_file
 # ----------------------------------------------------------------------------
 # Port slacks
 # ----------------------------------------------------------------------------
-set file [open $out_dir/${side}_$corner.ports w]
-puts $file [format "%-24s %-4s %-12s %10s %10s %s" port dir clock setup hold expected]
-set count 0
+# One row for each clock of a port, and a row with no clock for a port that
+# is timed at none. The flat side also lists each clock that the hand-off
+# times, and its checks.
+set file [open $out_dir/${side}_${mode}_$corner.ports w]
+puts $file [format "%-24s %-4s %-8s %10s %10s %s" port dir clock setup hold expected]
+set rows 0
 foreach name [data_ports] {
     set port [get_ports $name]
-    set clock [expr {[dict exists $port_clocks $name] ? [join [dict get $port_clocks $name] ,] : "-"}]
-    set checks "-"
-    if {[dict exists $expected $name]} {
-        set checks [expr {[llength [dict get $expected $name]] ? [join [dict get $expected $name] ,] : "none"}]
-    }
+
     # A model pin that the engine lacks has no port in the wrapper
-    if {[llength $port]} {
-        set fields [list [string range [get_property $port direction] 0 2] $clock \
-            [port_slack $port max] [port_slack $port min]]
-    } else {
-        set fields [list - $clock untimed untimed]
+    if {![llength $port]} {
+        puts $file [format "%-24s %-4s %-8s %10s %10s %s" $name - - untimed untimed -]
+        incr rows
+        continue
     }
-    puts $file [format "%-24s %-4s %-12s %10s %10s %s" $name {*}$fields $checks]
-    incr count
+
+    set direction [string range [get_property $port direction] 0 2]
+    set setup [port_slacks $port max]
+    set hold  [port_slacks $port min]
+    set checks [expr {[dict exists $expected $name] ? [dict get $expected $name] : {}}]
+    set clocks [lsort -unique [concat [dict keys $checks] [dict keys $setup] [dict keys $hold]]]
+    if {![llength $clocks]} {
+        set clocks [list -]
+    }
+    foreach clock $clocks {
+        set fields {}
+        foreach slacks [list $setup $hold] {
+            lappend fields [expr {[dict exists $slacks $clock] ? [dict get $slacks $clock] : "untimed"}]
+        }
+        if {$side ne "flat"} {
+            lappend fields -
+        } elseif {[dict exists $checks $clock]} {
+            lappend fields [join [dict get $checks $clock] ,]
+        } else {
+            lappend fields none
+        }
+        puts $file [format "%-24s %-4s %-8s %10s %10s %s" $name $direction $clock {*}$fields]
+        incr rows
+    }
 }
-puts $file "# $count ports"
+puts $file "# $rows rows"
 close $file
