@@ -15,31 +15,57 @@ CI_MAKE  = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 PAIR_CONFIG    ?= signoff/cgh_pair.toml
 PAIR_PLACED_DEF ?= build/cgh_pair/place/place.def
 
-CI_STEPS := ci-lock ci-function $(if $(filter yes,$(CI_MUTANTS)),ci-mutants) \
-            ci-model ci-units ci-xprop ci-layout ci-handoff ci-early ci-floorplan ci-clock \
-            ci-equiv ci-pair-function ci-pair-layout ci-pair-timing ci-pair-early ci-pair-equiv ci-flat
+# Two lanes run side by side: the simulations and proofs of the RTL, and the
+# layout chain from synthesis to the pair, whose steps need the ones before
+CI_FUNCTION_STEPS := ci-lock ci-function $(if $(filter yes,$(CI_MUTANTS)),ci-mutants) \
+                     ci-model ci-units ci-xprop ci-pair-function
+CI_LAYOUT_STEPS   := ci-layout ci-floorplan ci-clock ci-handoff ci-early ci-equiv \
+                     ci-pair-layout ci-pair-timing ci-pair-early ci-pair-equiv ci-flat
+CI_STEPS          := $(CI_FUNCTION_STEPS) $(CI_LAYOUT_STEPS)
+CI_LANES          := function layout
 
-.PHONY: ci $(CI_STEPS) check-floorplan check-floorplan-negative check-route check-route-negative
+# The steps are named here, not through CI_STEPS, so that a step named in a
+# lane without a rule of its own fails
+.PHONY: ci ci-lane ci-lock ci-function ci-mutants ci-model ci-units ci-xprop ci-pair-function \
+        ci-layout ci-floorplan ci-clock ci-handoff ci-early ci-equiv ci-pair-layout ci-pair-timing \
+        ci-pair-early ci-pair-equiv ci-flat \
+        check-floorplan check-floorplan-negative check-route check-route-negative
 
 ci ci-% check-floorplan check-floorplan-negative check-route check-route-negative: SHELL := /bin/bash
 
 # ----------------------------------------------------------------------------
 # Steps
 # ----------------------------------------------------------------------------
-# Every step runs, so that one report shows all that failed
+# Every step runs, so that one report shows all that failed. Each lane
+# writes its own log, printed whole once both lanes have ended.
 ci:
-	@mkdir -p $(CI_DIR); passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
-	    echo "==== $$step"; \
-	    if $(CI_MAKE) $$step; then \
-	        passed=$$((passed + 1)); echo "==== $$step passed"; \
-	    else \
-	        failed=$$((failed + 1)); echo "==== $$step FAILED"; \
-	    fi; \
+	@mkdir -p $(CI_DIR); rm -f $(CI_DIR)/lane_*.log $(CI_DIR)/lane_*.txt; start=$$SECONDS; \
+	for lane in $(CI_LANES); do \
+	    $(CI_MAKE) ci-lane LANE=$$lane > $(CI_DIR)/lane_$$lane.log 2>&1 & \
 	done; \
-	echo "$$passed passed, $$failed failed$(if $(filter yes,$(CI_MUTANTS)),,$(comma) 1 skipped)" \
+	wait; \
+	for lane in $(CI_LANES); do \
+	    echo "======== lane $$lane"; cat $(CI_DIR)/lane_$$lane.log; \
+	done; \
+	echo "======== steps"; cat $(foreach lane,$(CI_LANES),$(CI_DIR)/lane_$(lane).txt); \
+	passed=$$(grep -c ' passed ' $(foreach lane,$(CI_LANES),$(CI_DIR)/lane_$(lane).txt) | awk -F: '{n += $$2} END {print n}'); \
+	failed=$$(grep -c ' FAILED ' $(foreach lane,$(CI_LANES),$(CI_DIR)/lane_$(lane).txt) | awk -F: '{n += $$2} END {print n}'); \
+	total=$$(echo $(CI_STEPS) | wc -w); \
+	if [ $$((passed + failed)) -ne $$total ]; then \
+	    echo "ci: $$((total - passed - failed)) steps gave no result"; failed=$$((total - passed)); \
+	fi; \
+	echo "$$passed passed, $$failed failed$(if $(filter yes,$(CI_MUTANTS)),,$(comma) 1 skipped) in $$((SECONDS - start)) s" \
 	    | tee $(CI_DIR)/summary.txt; \
 	[ $$failed -eq 0 ]
+
+# One lane's steps in order, each with its time
+ci-lane:
+	@for step in $(CI_$(shell echo $(LANE) | tr a-z A-Z)_STEPS); do \
+	    echo "==== $$step"; begin=$$SECONDS; \
+	    if $(CI_MAKE) $$step; then verdict=passed; else verdict=FAILED; fi; \
+	    echo "==== $$step $$verdict"; \
+	    printf '%-20s %s %5d s\n' $$step $$verdict $$((SECONDS - begin)) >> $(CI_DIR)/lane_$(LANE).txt; \
+	done
 
 comma := ,
 
