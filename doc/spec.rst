@@ -474,7 +474,7 @@ Core                 365.904 x 202.500 um    origin at (1.08, 1.08)
 Aspect of the die    1.798
 Stream pins          M4, 0.384 um pitch      west and east at equal y
 South and north pins M5, at least 0.288 um   six M5 tracks
-Supply pins          M7 straps, 10.8 um      VDD and VSS, full height
+Supply pins          M7 pairs, 10.224 um     VDD and VSS, full height
 ==================== ======================= ======================
 
 The 16 macros are listed below.
@@ -515,6 +515,48 @@ Signals route on M1 to M7. The grid runs up to M7, with its pins on M7 for the
 chip's M8 and M9 grid. Static drop is shared as 1% for ``cgh`` and 2% for
 ``cgh_pair``, with 3.0 mW for each 256x256 macro and 1.0 mW for each two-port
 macro.
+
+9.1 Power Grid
+--------------
+
+The engine takes 263.8 mW at the workload (run 10), 377 mA on each rail at
+0.7 V, and its share of the drop is 1%, or 7.0 mV from the M7 pins to any
+supply pin. The sign-off's drop adds the figures above to each macro's Liberty
+power at the workload (7.9 mW for a two-port macro, 4.0 mW for a 256x256), so
+it counts 8.9 and 7.0 mW, against 1.0 and 3.0 mW by the figures alone. The
+grid is sized for the larger currents below, so it meets the share by either
+count.
+
+==================== ============ ============= ================================
+Load                 Power (mW)   Current (mA)  Supply pins
+==================== ============ ============= ================================
+Two-port macro       8.9          12.8          M4 rails, 0.096 um, 1.536 um
+                                                pitch a net, 8.26 um long
+256x256 macro        7.0          10.1          M4 rails across 33.25 um
+Standard cells       136          194           M1 rails, 0.018 um
+==================== ============ ============= ================================
+
+The drop analysis takes a macro's current at its centre on every supply rail,
+and an M4 rail has 5.1 Ohm a micron, so the vias must sit at the centre. A
+64x64 macro has 18 rails of each net, so each carries 0.71 mA. Over each
+two-port macro the grid therefore lays one pair of 0.504 um M5 straps 0.096 um
+apart at the centre, which takes every rail in a ten-cut via (1.2 Ohm), and a
+0.416 um M6 strap over every rail pair, which lifts the current through another
+ten-cut via (1.2 Ohm) and a six-cut via (1.4 Ohm) to an M7 pair right above.
+With the rail from the centre to the strap (up to 2.8 Ohm), each rail is about
+4 to 6 Ohm, and 18 rails in parallel give 3 to 4.5 mV at 12.8 mA.
+
+The M7 pairs (0.544 um, VSS then VDD) repeat at 10.224 um, the distance
+between the two columns of two-port macros (92.016 um) over nine, so that one
+pair stands over the centre of each column. The die is 36 pitches wide, so the
+pattern runs on across abutted copies. Over the standard cells the M5 straps
+(0.12 um at 5.4 um) and M6 straps (0.288 um at 5.4 um) stay as they were. At
+the cells' average density of 3.8 uA/um2 a path from a cell to M7 drops about
+3 mV (rails 0.3, the M2 to M5 stack 0.7, M5 0.4, the M5 to M6 via 0.9, M6 0.5
+and the M6 to M7 via 0.4), and about twice that under clock buffers. Rails
+that run on past their last strap beside a macro halo get a short strap at
+their end, because they ran to 8 mV there. The 256x256 macros keep the M5
+straps that cross their rails, about 2 mV.
 
 Full scan replaces every flip-flop. Sixteen chains serve ``clk`` and one serves
 ``cfg_clk``. Clock gates are ASAP7 ICG cells with their test enable on

@@ -62,7 +62,17 @@ repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental
 global_connect
+
+# The incremental route keeps the old routes and can leave an edge or two
+# over capacity where repair crowds buffers into a channel mouth. A full
+# route of the repaired placement then spreads them.
 set overflow [route_overflow $stage_dir/congestion.rpt]
+if {$overflow > 0} {
+    puts "route: the incremental route after repair overflows on $overflow gcell edges, routing again"
+    file rename -force $stage_dir/congestion.rpt $stage_dir/congestion_incremental.rpt
+    global_route -congestion_report_file $stage_dir/congestion.rpt -verbose
+    set overflow [route_overflow $stage_dir/congestion.rpt]
+}
 if {$overflow > 0} {
     write_db $stage_dir/route_failed.odb
     error "route: global route after repair overflows on $overflow gcell edges, see congestion.rpt"

@@ -125,8 +125,16 @@ set m5_strap_pitch   5.4
 set m6_strap_width   0.288
 set m6_strap_pitch   5.4
 set m7_strap_width   0.544
+# M7 pairs repeat at the largest pitch up to this one that puts a pair over
+# the centre of every two-port macro column
 set m7_strap_pitch   10.8
 set m6_m7_cut_pitch  {0.34 0.08}
+
+# Two-port macros: one wide M5 pair at the centre, M6 over every other rail pair
+set delay_m5_width   0.504
+set delay_m5_spacing 0.096
+set delay_m6_width   0.416
+set delay_m6_pitch   3.072
 
 # ----------------------------------------------------------------------------
 # Scan
@@ -176,17 +184,18 @@ set stream_east      {u_tap.tgt_out_*}
 # Routing
 # ----------------------------------------------------------------------------
 # Capacity held back from the global router, by layer. Usage is about 13%,
-# and the one hot spot is the mouth of the east stripe channel, where the
+# and the one hot spot is the mouth of the middle stripe channel, where the
 # reader's response bits enter. At 0.20 thirteen gcell edges there went over
-# the derated capacity by a track or two while every edge had free tracks,
-# and at 0.10 none does.
+# the derated capacity by a track or two while every edge had free tracks.
+# Since an M7 supply pair stands in that channel, 0.10 on the upright layers
+# left two edges over by one, so those take 0.05.
 set route_adjustments {
     M2  0.10
-    M3  0.10
+    M3  0.05
     M4  0.10
-    M5  0.10
+    M5  0.05
     M6  0.10
-    M7  0.10
+    M7  0.05
 }
 set route_threads    8
 
