@@ -118,7 +118,7 @@ GDS_DIR   := $(BUILD)/gds
 .PHONY: cts route fill gds views
 
 $(CTS_DIR)/inputs.sha256: $(PLACE_DIR)/place.odb FORCE
-	$(call stamp,$< $(FLOW_SETUP) flow/cts.tcl flow/slack.tcl flow/report.tcl,$(DONT_USE_CELLS))
+	$(call stamp,$< $(FLOW_SETUP) flow/cts.tcl flow/scan.tcl flow/slack.tcl flow/report.tcl,$(DONT_USE_CELLS))
 
 $(CTS_DIR)/cts.odb: $(CTS_DIR)/inputs.sha256
 	$(call layout_stage,cts,$(PLACE_DIR)/place.odb)

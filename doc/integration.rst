@@ -135,8 +135,9 @@ has the remaining 2%.
 6. Scan
 =======
 
-Every flip-flop is a scan flip-flop. The 17 chains, stitched by location, are
-listed below. ASAP7's scan flip-flop has only an inverted output, so a chain
+Every flip-flop is a scan flip-flop. The 17 chains, stitched along the clock
+tree so that neighbours in a chain mostly share a clock driver, are listed
+below. ASAP7's scan flip-flop has only an inverted output, so a chain
 is inverting where it holds an odd number of inversions.
 
 ====== ============= ========== ==============
@@ -148,7 +149,7 @@ Chains Clock         Length     ``scan_out``
 ====== ============= ========== ==============
 
 The chain of each ``scan_in`` bit, and its polarity, stand in the layout's
-chain report (``build/cgh/place/scan_chains.rpt``). ``make check-scan`` shifts
+chain report (``build/cgh/cts/scan_chains.rpt``). ``make check-scan`` shifts
 a sequence through every chain of the routed netlist. ``scan_en`` must be low
 in functional mode.
 

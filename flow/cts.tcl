@@ -1,13 +1,17 @@
 # ----------------------------------------------------------------------------
-# cts.tcl : clock trees, macro clock pins and timing repair
+# cts.tcl : clock trees, macro clock pins, scan chains and repair
 # ----------------------------------------------------------------------------
 set flow_dir   $::env(FLOW_DIR)
 set stage_dir  $::env(STAGE_DIR)
 
 source $flow_dir/settings.tcl
 set input_db $::env(STAGE_INPUT)
+# Scan ports are timed from the first reading of the constraints on, because
+# the false paths of that reading would outlast the second one
+set ::scan_ports_timed 1
 source $flow_dir/setup.tcl
 source $flow_dir/slack.tcl
+source $flow_dir/scan.tcl
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -144,13 +148,25 @@ detailed_placement
 # Port budgets count from the mean arrival at the registers once the tree
 # stands, so the constraints are read again.
 set ::clock_tree_built 1
-set ::scan_ports_timed 1
 read_sdc $::env(SDC_FUNC)
 set_propagated_clock [all_clocks]
 
 # The chains shift through every flop, so scan enable stays free in layout
 # and the shift paths get their hold repair alongside the functional ones.
 unset_case_analysis [get_ports $scan_enable]
+
+# ----------------------------------------------------------------------------
+# Scan chains along the tree
+# ----------------------------------------------------------------------------
+# Placement stitched the chains by location, so neighbours in a chain often
+# hung on different leaves or clock gates, and a shift path between two of
+# them needed hold buffers for the skew and the derates below their common
+# driver. The chains are stitched again along the tree that stands, with the
+# arrivals of the corner where hold is tightest.
+set hold_corner [lindex [dict keys $corners] end]
+estimate_parasitics -placement
+set chains [scan_restitch $core_clock $register_clock $core_chains $async_inputs $hold_corner]
+scan_write_reports $stage_dir $chains
 
 # ----------------------------------------------------------------------------
 # Repair
@@ -184,5 +200,6 @@ report_clock_skew    > $stage_dir/clock.rpt
 report_clock_latency >> $stage_dir/clock.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $stage_dir/electrical.rpt
 report_design_area > $stage_dir/area.rpt
+scan_link_report $stage_dir/scan_links.rpt $chains $hold_corner
 
 source $flow_dir/report.tcl

@@ -52,25 +52,7 @@ buffer_ports
 regions_join
 global_connect
 
-set chain_file [open $stage_dir/scan_chains.rpt w]
-puts $chain_file [format "%-6s %8s  %-12s %s" chain flops scan_out first_and_last]
-foreach chain $chains {
-    lassign $chain index count names
-    # Every flop passes its QN on, so the port sees the shifted bit inverted
-    # once for each flop of the chain.
-    set polarity [expr {$count % 2 ? "inverted" : "true"}]
-    puts $chain_file [format "%-6d %8d  %-12s %s .. %s" $index $count $polarity [lindex $names 0] [lindex $names end]]
-}
-close $chain_file
-set order_file [open $stage_dir/scan_order.txt w]
-foreach chain $chains {
-    lassign $chain index count names
-    puts $order_file "chain $index"
-    foreach name $names {
-        puts $order_file "  $name"
-    }
-}
-close $order_file
+scan_write_reports $stage_dir $chains
 
 # ----------------------------------------------------------------------------
 # Final placement and repair

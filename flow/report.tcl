@@ -1,7 +1,7 @@
 # ----------------------------------------------------------------------------
-# report.tcl : slack by unit, worst paths, Vt share and cells
+# report.tcl : slack, hold buffers, power, Vt share and cells
 # ----------------------------------------------------------------------------
-# Expects a timed design, stage_dir, corners and path_report.
+# Expects a timed design, stage_dir, corners, path_report and scan_enable.
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -66,6 +66,75 @@ foreach end [lrange $worst 0 [expr {$path_report - 1}]] {
 close $file
 
 # ----------------------------------------------------------------------------
+# Hold buffers by cause
+# ----------------------------------------------------------------------------
+# Each buffer of hold repair is charged to the worst early path through it.
+# Shift paths end at a scan input or a scan port, or start at a scan port.
+proc report_hold_cause {start finish} {
+    if {[string match */SI $finish] || [string match scan_* $start] || [string match scan_* $finish]} {
+        return "scan shift"
+    }
+    if {[string first / $start] < 0} {
+        return "port input"
+    }
+    if {[string match *.u_macro/* $finish]} {
+        return "register to macro"
+    }
+    return "register to register"
+}
+
+set causes [dict create "scan shift" 0 "port input" 0 "register to macro" 0 "register to register" 0]
+set hold_ports [dict create]
+set hold_buffers 0
+foreach inst [$block getInsts] {
+    if {![regexp {^hold[0-9]+$} [$inst getName]]} continue
+    incr hold_buffers
+    set end [lindex [find_timing_paths -path_delay min -through [get_pins [$inst getName]/Y] \
+        -group_path_count 1 -endpoint_path_count 1] 0]
+    if {$end eq ""} {
+        dict incr causes "untimed"
+        continue
+    }
+    set start [get_full_name [get_property $end startpoint]]
+    set cause [report_hold_cause $start [get_full_name [get_property $end endpoint]]]
+    dict incr causes $cause
+    if {$cause eq "port input"} {
+        dict incr hold_ports [regsub {\[.*} $start ""]
+    }
+}
+set file [open $stage_dir/hold_buffers.rpt w]
+puts $file [format "%-28s %10s" cause buffers]
+dict for {cause count} $causes {
+    puts $file [format "%-28s %10d" $cause $count]
+}
+puts $file [format "%-28s %10d" total $hold_buffers]
+puts $file ""
+puts $file [format "%-28s %10s" "input port" buffers]
+foreach {port count} [lsort -stride 2 -integer -decreasing -index 1 $hold_ports] {
+    puts $file [format "%-28s %10d" $port $count]
+}
+close $file
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+# Without a workload every net toggles at the default activity, so the
+# figure compares layouts and is no estimate of the engine in use. Scan
+# enable is held low as in use, or half the flops would take their scan
+# input and the chain order would move the figure.
+set_power_activity -input_ports [get_ports $scan_enable] -activity 0 -duty 0
+set file [open $stage_dir/power.rpt w]
+set power [dict create]
+foreach corner [dict keys $corners] {
+    with_output_to_variable text {report_power -corner $corner -digits 3}
+    puts $file "corner $corner\n$text"
+    if {[regexp -line {^Total\s+\S+\s+\S+\s+\S+\s+(\S+)} $text -> total]} {
+        dict set power $corner [expr {1000.0 * $total}]
+    }
+}
+close $file
+
+# ----------------------------------------------------------------------------
 # Cells and Vt share
 # ----------------------------------------------------------------------------
 set counts [dict create L 0 SL 0 R 0]
@@ -109,4 +178,8 @@ puts $file [format "%-28s %12d" "taps and end caps" $taps]
 puts $file [format "%-28s %12.1f" "macro area (um2)" $macro_area]
 puts $file [format "%-28s %12.1f" "core area (um2)" $core_area]
 puts $file [format "%-28s %12.1f" "utilization (%)" [expr {100.0 * ($cell_area + $tap_area + $macro_area) / $core_area}]]
+puts $file [format "%-28s %12d" "hold buffers" $hold_buffers]
+dict for {corner total} $power {
+    puts $file [format "%-28s %12.1f" "power $corner (mW)" $total]
+}
 close $file

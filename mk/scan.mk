@@ -3,8 +3,8 @@
 # ----------------------------------------------------------------------------
 SCAN_DIR          := build/scan
 SCAN_NETLIST      ?= $(BUILD)/fill/$(DESIGN).v
-SCAN_REPORT       ?= $(BUILD)/place/scan_chains.rpt
-SCAN_ORDER        ?= $(BUILD)/place/scan_order.txt
+SCAN_REPORT       ?= $(BUILD)/cts/scan_chains.rpt
+SCAN_ORDER        ?= $(BUILD)/cts/scan_order.txt
 SCAN_CHAINS       := 17
 SCAN_KIT_MODELS   := $(PLATFORM_DIR)/verilog/stdcell
 SCAN_MACRO_MODELS  = $(call json,m["model"] for m in d["macros"])
@@ -22,11 +22,11 @@ SCAN_LONGER_CHAIN  ?= 16
 # ----------------------------------------------------------------------------
 # Inputs
 # ----------------------------------------------------------------------------
-# The chain report comes from placement and the netlist from fill, so a
-# netlist older than the report belongs to an earlier layout
+# The chain report comes from the clock tree stage and the netlist from fill,
+# so a netlist older than the report belongs to an earlier layout
 scan-inputs:
 	@test -f $(SCAN_NETLIST) || { echo "scan: $(SCAN_NETLIST) is missing; run make fill"; exit 1; }
-	@test -f $(SCAN_REPORT) || { echo "scan: $(SCAN_REPORT) is missing; run make place"; exit 1; }
+	@test -f $(SCAN_REPORT) || { echo "scan: $(SCAN_REPORT) is missing; run make cts"; exit 1; }
 	@test $(SCAN_NETLIST) -nt $(SCAN_REPORT) \
 	    || { echo "scan: $(SCAN_NETLIST) is older than $(SCAN_REPORT); run make fill"; exit 1; }
 	@mkdir -p $(SCAN_DIR)
@@ -35,7 +35,7 @@ scan-inputs:
 	$(call scan_files,$(SCAN_DIR),$(SCAN_NETLIST))
 
 scan-negative-inputs: scan-inputs
-	@test -f $(SCAN_ORDER) || { echo "scan: $(SCAN_ORDER) is missing; run make place"; exit 1; }
+	@test -f $(SCAN_ORDER) || { echo "scan: $(SCAN_ORDER) is missing; run make cts"; exit 1; }
 	@mkdir -p $(SCAN_DIR)/swapped $(SCAN_DIR)/longer
 	python3 $(SCAN_SCRIPT) swap $(SCAN_NETLIST) --order $(SCAN_ORDER) --chain $(SCAN_SWAP_CHAIN) \
 	    --position $(SCAN_SWAP_POSITION) --output $(SCAN_DIR)/swapped/$(DESIGN).v
