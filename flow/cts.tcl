@@ -156,6 +156,79 @@ set_propagated_clock [all_clocks]
 unset_case_analysis [get_ports $scan_enable]
 
 # ----------------------------------------------------------------------------
+# Stream registers
+# ----------------------------------------------------------------------------
+# Hold across an abutted joint rests on the skew between the west and east
+# stream registers, which the tree builder does not see. The tree gives each
+# group leaves of its own, so while the groups' mean arrivals at SS stand
+# further apart than stream_balance, the late group's leaves are made one
+# size larger, or else the early group's one size smaller.
+proc stream_clock_pins {pattern} {
+    set pins {}
+    foreach inst [get_cells -hierarchical $pattern] {
+        lappend pins [get_pins [get_full_name $inst]/CLK]
+    }
+    return $pins
+}
+
+proc stream_leaves {pins} {
+    set leaves {}
+    foreach pin $pins {
+        set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+        lappend leaves [get_full_name [get_cells -of_objects $driver]]
+    }
+    return [lsort -unique $leaves]
+}
+
+proc mean_late_arrival {pins corner clock} {
+    set total 0.0
+    foreach pin $pins {
+        with_output_to_variable text {report_arrival -scene $corner -digits 3 $pin}
+        set head "($clock ^) r "
+        set at [string first $head $text]
+        if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+            error "cts: no arrival of $clock at [get_full_name $pin]"
+        }
+        set total [expr {$total + $late}]
+    }
+    return [expr {$total / [llength $pins]}]
+}
+
+# Each leaf goes one size along the list, or stays where the list ends
+proc resize_leaves {leaves sizes step} {
+    set changed 0
+    foreach leaf $leaves {
+        set master [[[ord::get_db_block] findInst $leaf] getMaster]
+        set index [lsearch -exact $sizes [$master getName]]
+        set next [expr {$index + $step}]
+        if {$index < 0 || $next < 0 || $next >= [llength $sizes]} continue
+        replace_cell $leaf [lindex $sizes $next]
+        incr changed
+    }
+    return $changed
+}
+
+set balance_corner [lindex [dict keys $corners] 0]
+set west_pins [stream_clock_pins $stream_west]
+set east_pins [stream_clock_pins $stream_east]
+for {set round 0} {$round < 6} {incr round} {
+    estimate_parasitics -placement
+    set west_mean [mean_late_arrival $west_pins $balance_corner $core_clock]
+    set east_mean [mean_late_arrival $east_pins $balance_corner $core_clock]
+    puts [format "cts: stream registers arrive at %.1f ps west and %.1f ps east at %s" \
+        $west_mean $east_mean $balance_corner]
+    if {abs($east_mean - $west_mean) <= $stream_balance} break
+    if {$east_mean > $west_mean} {
+        lassign [list $east_pins $west_pins] late_pins early_pins
+    } else {
+        lassign [list $west_pins $east_pins] late_pins early_pins
+    }
+    if {[resize_leaves [stream_leaves $late_pins] $stream_leaf_sizes 1] == 0 &&
+        [resize_leaves [stream_leaves $early_pins] $stream_leaf_sizes -1] == 0} break
+}
+detailed_placement
+
+# ----------------------------------------------------------------------------
 # Scan chains along the tree
 # ----------------------------------------------------------------------------
 # Placement stitched the chains by location, so neighbours in a chain often

@@ -179,6 +179,11 @@ set clock_limits {
 }
 set stream_west      {u_tap.west_*}
 set stream_east      {u_tap.tgt_out_*}
+# The tree stage resizes the stream registers' leaves while the two groups'
+# mean arrivals at SS, estimated from placement, stand further apart than
+# this, in ps. Routed, the gap came out about 8 ps wider than estimated.
+set stream_balance    3.0
+set stream_leaf_sizes {BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 
 # ----------------------------------------------------------------------------
 # Routing
