@@ -125,12 +125,21 @@ Ports                      Budget     Note
 5. Power
 ========
 
-The engine's grid ends on M7 straps of 0.544 um at a pitch of 10.8 um, which
-are its VDD and VSS pins over the full height. The chip's M8 and M9 grid
-lands on every one of them, as the joint level shows (spec section 11). The
-static drop inside the engine is held to 1% of the supply, with 3.0 mW for
-each 256x256 macro and 1.0 mW for each two-port macro, and the chip's grid
-has the remaining 2%.
+The engine's grid ends on 36 pairs of M7 straps (0.544 um, VSS then VDD
+1.088 um apart, a pair every 10.224 um), which are its VSS and VDD pins over
+the full height. The die is 36 pitches wide, so the pattern runs on across
+abutted copies. The chip's M8 and M9 grid lands on every pin, as the joint
+level shows (spec section 11). The static drop inside the engine is held to
+1% of the supply and the chip's grid has the remaining 2%. The sign-off's
+drop counts each macro at its Liberty power at the workload plus the
+specification's 3.0 mW (256x256) or 1.0 mW (two-port), which is 7.0 and 8.9
+mW, and the engine at 263.8 mW (run 10's workload).
+
+The sign-off's analysis takes a hardened block's current at its centre line,
+on every supply pin. The chip's M8 must therefore stand close to the engine's
+centre line (102.33 um above its south edge) for each net: the joint level
+puts a VSS and a VDD M8 strap 1.3 um either side of it, with pairs every 5.4
+um and 72 M9 straps of each net over the pair.
 
 6. Scan
 =======

@@ -607,11 +607,21 @@ clock pins. Each drives a root buffer, and the root drives one branch to each
 copy through a repeater halfway and a last buffer below the copy's pin, so the
 two branches are mirror images.
 
-The chip's grid is drawn at the joint level. M8 straps (1.6 um wide, 10.8 um
-pitch) cross each copy's M7 supply pins, and 36 M9 straps (1.6 um wide) over
-the whole die are the pair's supply pins. The M9 straps also reach the rails
-of the margin rows. M8 and M9 are given the resistance of the extraction
-rules (8.4 and 8.9 mOhm a square).
+The chip's grid is drawn at the joint level. M8 straps (1.6 um wide, VSS and
+VDD 1.0 um apart, a pair every 5.4 um) cross each copy's M7 supply pins, and
+72 M9 straps of each net (1.6 um wide) over the whole die are the pair's
+supply pins. The M9 straps also reach the rails of the margin rows. M8 and M9
+are given the resistance of the extraction rules (8.4 and 8.9 mOhm a square)
+in the layout's own analysis, while the sign-off's drop takes the kit's 0.4
+Ohm a square.
+
+The drop analysis takes each copy's current (263.8 mW, 377 mA a rail) at its
+centre line, on every M7 pin, so the M7 pin from that line to the nearest M8
+strap of its net carries a pin's whole share (about 11 mA at 0.74 Ohm a
+micron). With M8 pairs at 10.8 um, 3.4 um from the line, this gave 24.2 mV
+(3.45%) on VSS. One M8 pair now straddles the centre line, 1.3 um each side,
+the pairs repeat at 5.4 um so that each M7 pin has twice the vias, and twice
+the M9 straps shorten the M8 runs to them.
 
 The pair has no registers of its own, and the engines' Liberty models hide
 theirs, so its ports are timed against virtual clocks ``clk`` and ``cfg_clk``

@@ -146,10 +146,12 @@ add_pdn_connect -grid core -layers {M1 M2}
 # pitch that keeps V6 spacing
 add_pdn_connect -grid core -layers {M2 M9} -cut_pitch $stack_cut_pitch -min_width_layers {M3 M4 M5 M6 M7 M8}
 
-# Over each copy, M8 straps cross its M7 pins and meet the M9 straps above
+# Over each copy, M8 straps cross its M7 pins and meet the M9 straps above.
+# The gap of one VSS and VDD pair lies on the copies' centre line.
+set m8_offset [expr {fmod($engine_height / 2.0 - $m8_strap_spacing / 2.0 - $m8_strap_width, $m8_strap_pitch)}]
 define_pdn_grid -name engines -macro -cells [list $engine_cell] -voltage_domains CORE -grid_over_boundary
 add_pdn_stripe -grid engines -layer M8 -width $m8_strap_width -spacing $m8_strap_spacing \
-    -pitch $m8_strap_pitch -offset 1.0
+    -pitch $m8_strap_pitch -offset $m8_offset
 add_pdn_connect -grid engines -layers {M7 M8}
 add_pdn_connect -grid engines -layers {M8 M9} -cut_pitch $m8_m9_cut_pitch
 

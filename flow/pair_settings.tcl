@@ -46,13 +46,16 @@ set branch_rise      3.0
 # M8 runs over the copies only, and M9 over the whole die, with a pair of
 # straps in the west and east margins, where it also reaches the rails of
 # the margin rows.
+# The drop analysis takes each copy's current at its centre line on every M7
+# pin, so an M8 pair straddles that line, and the pairs repeat every 5.4 um.
+# Straps 1.6 um wide must stand 1.0 um apart.
 set m8_strap_width   1.6
-set m8_strap_spacing 2.0
-set m8_strap_pitch   10.8
+set m8_strap_spacing 1.0
+set m8_strap_pitch   5.4
 set m9_strap_width   1.6
 set m9_strap_spacing 2.0
 set m9_strap_offset  3.0
-set m9_strap_count   36
+set m9_strap_count   72
 set m8_m9_cut_pitch  0.114
 set stack_cut_pitch  0.114
 # Resistance of M8 and M9 in ohm a square, from the extraction rules
