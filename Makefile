@@ -166,6 +166,15 @@ $(GDS_DIR)/$(DESIGN).gds: $(GDS_DIR)/inputs.sha256
 	    || { grep -E 'ERROR|Error' $(@D)/gds.log | tail -5; exit 1; }
 	@grep -E 'ERROR|WARNING' $(@D)/gds.log | sort | uniq -c | sort -rn | head -5
 
+# The filled layout with its routes, for the README
+.PHONY: picture-routed
+picture-routed: $(FILL_DIR)/fill.odb
+	mkdir -p $(PICTURE_DIR)
+	PICTURE_DEF=$(FILL_DIR)/fill.def PICTURE_PNG=$(abspath $(PICTURE_DIR)/routed.png) PICTURE_ROUTES=1 \
+	    $(VIEW) $(FLOW_DIR)/picture.tcl > $(PICTURE_DIR)/routed.log 2>&1
+	@test -s $(PICTURE_DIR)/routed.png
+	python3 scripts/png_shrink.py $(PICTURE_DIR)/routed.png $(PICTURE_DIR)/routed_small.png 3
+
 # ----------------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------------

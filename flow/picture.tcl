@@ -27,5 +27,9 @@ gui::show {
     gui::set_display_controls "Nets/*" visible false
     gui::set_display_controls "Nets/Power" visible true
     gui::set_display_controls "Nets/Ground" visible true
+    if {[info exists ::env(PICTURE_ROUTES)]} {
+        gui::set_display_controls "Nets/Signal" visible true
+        gui::set_display_controls "Nets/Clock" visible true
+    }
     save_image -resolution 0.15 $::env(PICTURE_PNG)
 } false
