@@ -57,14 +57,14 @@ the model's cell delays by 5% as it does its own cells.
 ``make check-liberty`` times the routed engine flat and its model under the
 same constraints in each mode and at each corner, and compares the setup and
 hold slack of every port at each of its clocks, against a limit of 10 ps.
-The worst differences on the layout of run 7 are given below.
+The worst differences on the layout of run 12 are given below.
 
 ====== ============== ==============
 Corner Functional     Shift
 ====== ============== ==============
-SS     0.66 ps        0.66 ps
-TT     0.46 ps        0.46 ps
-FF     0.41 ps        0.45 ps
+SS     0.71 ps        0.71 ps
+TT     0.51 ps        0.51 ps
+FF     0.34 ps        0.34 ps
 ====== ============== ==============
 
 2. Placement and Abutment
@@ -94,15 +94,16 @@ it.
 ====== ================== ===================== =====================
 Corner ``clk`` mean (ps)  ``cfg_clk`` mean (ps) ``clk`` insertion (ps)
 ====== ================== ===================== =====================
-SS     253.4              82.7                  317.2 (limit 380)
-TT     194.4              62.8                  --
-FF     161.8              51.9                  197.3
+SS     291.1              73.0                  348.3 (limit 380)
+TT     222.7              56.0                  --
+FF     184.4              46.7                  216.1
 ====== ================== ===================== =====================
 
 The Liberty models hold the insertion as clock tree path arcs of the clock
-pins. The skew of ``clk`` is 36.3 ps at SS, and the skew between the west and
-east stream registers 16.4 ps at SS and 14.4 ps at FF (run 7,
-``make check-clock``).
+pins. The skew of ``clk`` is 37.5 ps at SS and 21.2 ps at FF, and the skew
+between the west and east stream registers 14.2 ps at SS and 4.8 ps at FF
+(run 12, ``make check-clock``). The tree stage sizes the stream registers'
+leaves to hold that skew, because hold across an abutted joint rests on it.
 
 4. Port Budgets
 ===============
@@ -152,8 +153,7 @@ is inverting where it holds an odd number of inversions.
 ====== ============= ========== ==============
 Chains Clock         Length     ``scan_out``
 ====== ============= ========== ==============
-6      ``clk``       2,311      inverted
-10     ``clk``       2,312      true
+16     ``clk``       2,306      true
 1      ``cfg_clk``   155        inverted
 ====== ============= ========== ==============
 

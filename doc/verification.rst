@@ -105,8 +105,9 @@ Check                          What passes                                  Seen
                                end and the corner turn
 ``make check-xprop``           no control output unknown after reset, in    ``make check-xprop-negative``
                                four-state simulation                        (no reset)
-``make check-floorplan``       utilization, aspect, macros, keep-outs,      ``make check-floorplan-negative``
-                               pins, chains, routing layers                 (a pin moved, a macro rotated)
+``make check-floorplan``       utilization, aspect, frozen outline,         ``make check-floorplan-negative``
+                               macros, keep-outs, pins, chains, routing     (a pin moved, a macro rotated, the
+                               layers                                       die one abutment step wider)
 ``make equiv``                 the last layout netlist equals the RTL       ``make equiv-negative`` (two pins of
                                                                             one gate swapped)
 ``make check-scan``            a sequence shifted through all 17 chains of  ``make check-scan-negative`` (two SI
@@ -130,20 +131,22 @@ Check                          What passes                                  Seen
                                                                             against the wrong COLOR)
 ============================== ============================================ ======================================
 
-The figures of these checks on the layouts of runs 7 and 8 are given below.
+The figures of these checks on the layouts of runs 12 and 14 are given below.
 
 ======================= ================================================================
 Check                   Result
 ======================= ================================================================
-``check-scan``          17 chains, 128 bits each, in about 4 s
-``check-clock``         insertion 317.2 ps, skew 36.3 ps, stream skew 16.4 ps at SS
+``check-scan``          17 chains, 128 bits each
+``check-clock``         insertion 348.3 ps, skew 37.5 ps, stream skew 14.2 ps at SS
 ``check-pins``          51 pairs match, 849 pins agree between LEF and DEF
-``check-vt``            SLVT 4.82% of 131,974 cells
-``check-liberty``       worst difference 0.66 ps (SS), 0.46 ps (TT), 0.41 ps (FF);
-                        shift 0.66, 0.46 and 0.45 ps
+``check-vt``            SLVT 7.65% of 122,918 cells
+``check-liberty``       worst difference 0.71 ps (SS), 0.51 ps (TT), 0.34 ps (FF),
+                        the same in both modes
+``equiv``               the filled netlist equals the RTL (``scan_en`` at 0)
 ``pair-equiv``          equivalent, 895 outputs and 748 engine pins compared
-``check-flat``          worst setup +1.3 ps, hold +7.1 ps; joint setup +264.8 ps at SS,
-                        joint hold +78.9 ps at FF, joint skew 19.5 ps at SS
+``check-flat``          worst setup +20.8 ps at SS, hold +7.0 ps at FF; joint setup
+                        +322.2 ps at SS, joint hold +60.4 ps at FF, joint skew 16.1 ps
+                        at SS and 6.2 ps at FF
 ======================= ================================================================
 
 4. Joint Level Bench

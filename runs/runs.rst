@@ -32,6 +32,11 @@ Run   Record                      Stage        WNS (ps)  TNS (ps) Hold     Overf
 8     ``pair-1.rst``              pair, GDS    --        --       --       0          0     165                  1,607 + 2 engines
 9     ``signoff-3.rst``           sign-off     +14.7     0        +22.9    --         0     165                  1,607 + 2 engines
 10    ``signoff-4.rst``           sign-off     +7.2      0        +4.6     --         0     22,530               131,974 + 847,583 fillers
+11    ``rtl-1.rst``               synthesis    --        --       --       --         --    17,502               107,064 + 16 macros
+11    ``drop-1.rst``              routing      +27.7     0        --       0          0     22,651               132,671 + 11,464 taps
+12    ``hold-1.rst``              routing      +42.9     0        +6.5     0          0     21,936               122,918 + 11,464 taps
+12    ``hold-1.rst``              fill, GDS    +42.9     0        +6.5     0          0     21,936               122,918 + 867,136 fillers
+14    ``pair-2.rst``              pair, GDS    --        --       --       0          0     165                  1,607 + 2 engines
 ===== =========================== ============ ========= ======== ======== ========== ===== ==================== ==================
 
 The synthesis slack is the synthesis tool's estimate with ideal clocks and
@@ -52,4 +57,11 @@ simulation and gave no timing. Runs 8 and 9 are the joint level of two
 engines, whose slacks are those of its ports on the engines' Liberty models;
 its DRC column is the router's, and sign-off's DRC of run 9 is in its record.
 Run 10 is the first complete whole sign-off run of the engine, on run 7's
-layout; its hold figure is at FF in both modes.
+layout; its hold figure is at FF in both modes. Run 11 took the RTL change
+of ``rtl-1.rst`` through synthesis and the new grid of ``drop-1.rst`` to
+routing; its first layout, with M6 over every rail pair of the two-port
+macros, stopped at global route on two overflowing edges, and the row is the
+second. Run 12 adds the scan order along the tree and the balanced stream
+leaves (``hold-1.rst``); its first two layouts stopped on two edges over at
+the middle stripe channel's mouth and on a stream-register skew of 22.5 ps,
+and the rows are the third.
