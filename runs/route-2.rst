@@ -30,22 +30,22 @@ changes against run 4.
 
 The flow's figures on its own extraction are given below, against run 4.
 
-============================= ============== ==============
-Figure                        Run 4          Run 7
-============================= ============== ==============
-Die (um)                      366.66 x 204.66 368.064 x 204.660
-Standard cells                132,279        131,974
-Standard cell area (um2)      22,620         22,530
-Utilization                   64.2%          63.8%
-Setup WNS at SS (ps)          +40.1          +1.3
-Hold WNS at FF (ps)           +9.3           +7.1
-Overflow, router markers      0, 0           0, 0
-Clock insertion at SS (ps)    334.3          317.2
-Clock skew at SS (ps)         45.1           36.3
-Stream register skew (ps)     9.9            16.4
-SLVT share                    6.7%           4.8%
-Filler cells                  834,565        847,583
-============================= ============== ==============
+============================= ================= ==================
+Figure                        Run 4             Run 7
+============================= ================= ==================
+Die (um)                      366.66 x 204.66   368.064 x 204.660
+Standard cells                132,279           131,974
+Standard cell area (um2)      22,620            22,530
+Utilization                   64.2%             63.8%
+Setup WNS at SS (ps)          +40.1             +1.3
+Hold WNS at FF (ps)           +9.3              +7.1
+Overflow, router markers      0, 0              0, 0
+Clock insertion at SS (ps)    334.3             317.2
+Clock skew at SS (ps)         45.1              36.3
+Stream register skew (ps)     9.9               16.4
+SLVT share                    6.7%              4.8%
+Filler cells                  834,565           847,583
+============================= ================= ==================
 
 The setup margin fell from +40.1 to +1.3 ps. The worst path is inside the
 column transform of lane 1 (stage 4, ``pos_out[1]`` to ``out_re[9]``), a
