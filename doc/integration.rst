@@ -123,6 +123,15 @@ Ports                      Budget     Note
 ``scan_in``, ``scan_out``  2 ns       shift mode, tester at 200 MHz
 ========================== ========== ======================================
 
+A level above times these budgets against a virtual clock that arrives with
+the engine's registers: its own clock path to the engine's clock pin plus
+the mean arrival of section 3. The joint level ``cgh_pair`` does so with
+virtual clocks ``clk`` and ``cfg_clk`` at the branch to each copy plus the
+engine's arrival, both measured by its layout at each corner (399.7 ps for
+``clk`` at SS in run 14, of which 108.6 ps is the branch), while its real
+trees are ``clk_pair`` and ``cfg_clk_pair`` (spec section 11). Timed from
+the clock pin instead, every budget would lose the engine's insertion.
+
 5. Power
 ========
 

@@ -626,7 +626,21 @@ the M9 straps shorten the M8 runs to them.
 The pair has no registers of its own, and the engines' Liberty models hide
 theirs, so its ports are timed against virtual clocks ``clk`` and ``cfg_clk``
 that arrive with the engines' registers: the branch to a copy's clock pin plus
-the engine's mean insertion from its clock pin. The layout measures both at
-each corner. The pair's own trees are the clocks ``clk_pair`` and
-``cfg_clk_pair`` on the ports ``clk`` and ``cfg_clk``.
+the engine's mean insertion from its clock pin. This is the reading of the
+pair's port budgets that the plan intends: each budget is the time outside
+the pair, counted from the clock edge at the registers that the port
+reaches. The layout measures both parts at each corner and writes them for
+the constraints; run 14 gave the arrivals below.
+
+====== ============ ============ ============ ============
+Corner ``clk`` (ps) branch (ps)  ``cfg_clk``  branch (ps)
+                                 (ps)
+====== ============ ============ ============ ============
+SS     399.7        108.6        186.5        113.5
+TT     306.1        83.4         143.5        87.5
+FF     253.5        69.1         119.5        72.8
+====== ============ ============ ============ ============
+
+The pair's own trees are the clocks ``clk_pair`` and ``cfg_clk_pair`` on the
+ports ``clk`` and ``cfg_clk``.
 
