@@ -203,11 +203,12 @@ Rule                     Check                                Runs              
 ======================== ==================================== ================= ================================
 ``STATUS`` clear         a stray response and a stray beat    ``reset_sweep``,  the clear given priority over a
                          planned from 2 ``clk`` cycles before ``slow_core``     set in the same cycle (RTL
-                         to 2 after the first ``clk`` edge                      copy), ``+inject=collision``
-                         after the ``cfg_clk`` edge that
-                         takes the clear, until each bit has
-                         met the clear one cycle early, in
-                         that cycle and one cycle late
+                         to 2 after the first ``clk`` edge                      copy), ``+inject=collision``,
+                         after the ``cfg_clk`` edge that                        a cap of 2 trials (bench copy)
+                         takes the clear, then aimed at the
+                         offsets not yet met, until each bit
+                         has met the clear one cycle early,
+                         in that cycle and one cycle late
 ``STATUS`` read age      ``RSP_ERR`` raised in eight ``clk``  ``reset_sweep``,  a third synchronizer stage on
                          phases and read back at every        ``slow_core``     the status bits (RTL copy),
                          ``cfg_clk`` edge after it, each read                   ``+inject=age``
@@ -229,7 +230,13 @@ Columns after the guard  32 to 48 words of the cut subframe   ``ctw_guard``     
 
 On the RTL the clear trials met each bit one cycle early, in the collision
 cycle and one cycle late in both reset sweeps and at 20 ns, with no trial on a
-shared edge. At the rated clocks a read at the third ``cfg_clk`` edge after the
+shared edge. On the routed netlist of run 12 the fixed sweep of five plans
+came back to the same clock phase every five trials in ``reset_sweep`` seed
+3, so both bits landed at -2, -1, +1 and +2 but never in the collision cycle,
+and the run failed after 25 trials in sign-off run 13 (10/0/5 meetings at
+-1/0/+1). The trials after the sweep now aim each bit's plan at an offset
+that it has not met, from the error that it showed, and that run passes on
+the routed netlist in 6 trials from each random start. At the rated clocks a read at the third ``cfg_clk`` edge after the
 event showed it in 11 of 15 trials, and every read from the fourth edge on
 showed it. At 20 ns the event first showed at the eleventh edge. Both the
 engine and each pair copy left 32 words of the cut subframe after the guard.

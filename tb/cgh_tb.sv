@@ -667,12 +667,20 @@ module cgh_tb;
   // both bits. The plan can miss by a cycle, so the offsets are taken from
   // the edge counts afterwards, and trials go on until each bit has met the
   // clear one cycle early, in the collision cycle and one cycle late.
+  //
+  // The first five trials sweep the plans from -2 to +2, the two bits in
+  // opposite directions. The clock phase can repeat with the sweep, so that
+  // a plan of 0 lands on -1 in every round. Later trials therefore aim each
+  // bit at an offset it has not met, corrected by the error that bit showed
+  // in the last counted trial.
   task automatic status_collision();
     logic [31:0] bits    [2];
     int          offset  [2];
     int          met     [2][3];
+    int          plan    [2];
+    int          error   [2];
+    int          aim     [2];
     int          ahead;
-    int          plan;
     int          tag;
     int          id;
     int          trials;
@@ -689,6 +697,8 @@ module cgh_tb;
     bits    = '{RSP_ERR, STREAM};
     for (int b = 0; b < 2; b++)
       for (int o = 0; o < 3; o++) met[b][o] = 0;
+    error   = '{0, 0};
+    aim     = '{2, 2};
     ahead   = int'($ceil(4.0 * clk_period / cfg_period));
     if (ahead < 1) ahead = 1;
     trials  = 0;
@@ -699,10 +709,26 @@ module cgh_tb;
 
     while (trials < 5 || !covered) begin
       if (trials == 25) begin
-        fail("STATUS clears did not meet events at offsets -1, 0 and +1 of both bits");
+        fail($sformatf("%s (RSP_ERR at -1/0/+1 met %0d/%0d/%0d times, STREAM %0d/%0d/%0d times)",
+                       "STATUS clears did not meet events at offsets -1, 0 and +1 of both bits",
+                       met[0][0], met[0][1], met[0][2], met[1][0], met[1][1], met[1][2]));
         return;
       end
-      plan = trials % 5 - 2;
+
+      // Sweep, then steer each bit
+      if (trials < 5) begin
+        plan[0] = trials - 2;
+        plan[1] = 2 - trials;
+      end else begin
+        for (int b = 0; b < 2; b++) begin
+          aim[b] = (aim[b] + 1) % 3;
+          for (int step = 0; step < 3; step++)
+            if (met[b][aim[b]] != 0) aim[b] = (aim[b] + 1) % 3;
+          plan[b] = aim[b] - 1 - error[b];
+          if (plan[b] < -2) plan[b] = -2;
+          if (plan[b] > 2) plan[b] = 2;
+        end
+      end
       trials++;
 
       // Both bits set well ahead of the clear
@@ -716,8 +742,8 @@ module cgh_tb;
       #0.05;
       clear_edge = longint'(cfg_cycle) + ahead - 1;
       planned    = longint'(cycle) + longint'($floor(real'(ahead) * cfg_period / clk_period));
-      u_memory.stray_at = planned + plan;
-      void'(u_stream.push_wait(planned - plan));
+      u_memory.stray_at = planned + plan[0];
+      void'(u_stream.push_wait(planned + plan[1]));
       tag = u_stream.push_beats(0, 7000, 1, 0);
       while (longint'(cfg_cycle) < clear_edge) begin
         @(posedge cfg_clk);
@@ -729,12 +755,12 @@ module cgh_tb;
       // Read back once both events have had time to set their bits, which
       // at a slow clk is after the acknowledge
       wait_start(tag);
-      wait_until((planned + plan > start_of(tag) ? planned + plan : start_of(tag)) + 3);
+      wait_until((planned + plan[0] > start_of(tag) ? planned + plan[0] : start_of(tag)) + 3);
       u_cfg.read(REG_STATUS, data);
 
       taken     = u_cfg.started_at(id);
       first_clk = clk_before_cfg[taken % EDGES];
-      offset[0] = int'(planned + plan - first_clk);
+      offset[0] = int'(planned + plan[0] - first_clk);
       offset[1] = int'(u_stream.start_cycle[tag] - first_clk);
       if (same_step(first_clk, taken)) begin
         skipped++;
@@ -743,6 +769,7 @@ module cgh_tb;
         foreach (bits[b]) begin
           if (offset[b] > 0 || (offset[b] == 0 && !injected("collision"))) expected |= bits[b];
           if (offset[b] >= -1 && offset[b] <= 1) met[b][offset[b] + 1]++;
+          error[b] = offset[b] - plan[b];
         end
         if ((data & (STREAM | RSP_ERR)) != expected)
           fail($sformatf("STATUS %h after a clear met RSP_ERR at %0d and STREAM at %0d, %s %h",
