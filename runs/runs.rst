@@ -36,6 +36,7 @@ Run   Record                      Stage        WNS (ps)  TNS (ps) Hold     Overf
 11    ``drop-1.rst``              routing      +27.7     0        --       0          0     22,651               132,671 + 11,464 taps
 12    ``hold-1.rst``              routing      +42.9     0        +6.5     0          0     21,936               122,918 + 11,464 taps
 12    ``hold-1.rst``              fill, GDS    +42.9     0        +6.5     0          0     21,936               122,918 + 867,136 fillers
+13    ``signoff-5.rst``           sign-off     +47.5     0        +2.8     --         0     21,936               122,918 + 867,136 fillers
 14    ``pair-2.rst``              pair, GDS    --        --       --       0          0     165                  1,607 + 2 engines
 ===== =========================== ============ ========= ======== ======== ========== ===== ==================== ==================
 
@@ -64,4 +65,6 @@ macros, stopped at global route on two overflowing edges, and the row is the
 second. Run 12 adds the scan order along the tree and the balanced stream
 leaves (``hold-1.rst``); its first two layouts stopped on two edges over at
 the middle stripe channel's mouth and on a stream-register skew of 22.5 ps,
-and the rows are the third.
+and the rows are the third. Run 13 is the engine's whole sign-off run on
+run 12's layout; its hold figure is the worst of both modes (shift at FF,
++7.6 ps in ``func``).
