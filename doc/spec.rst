@@ -558,6 +558,10 @@ that run on past their last strap beside a macro halo get a short strap at
 their end, because they ran to 8 mV there. The 256x256 macros keep the M5
 straps that cross their rails, about 2 mV.
 
+The sign-off's drop on run 12's layout (run 13) is 0.73% on VDD and 0.72%
+on VSS, 5.1 mV at a clock buffer on each, with 3.2 and 4.5 mV at the worst
+two-port macro and 2.0 mV at the 256x256 macros.
+
 Full scan replaces every flip-flop. Sixteen chains serve ``clk`` and one serves
 ``cfg_clk``. Clock gates are ASAP7 ICG cells with their test enable on
 ``scan_en``. SLVT cells are at most 25% of all cells, and the twiddle
