@@ -239,3 +239,23 @@ Reset          Minimum length
 ``rst_n``      32 ``clk`` cycles and 4 ``cfg_clk`` cycles
 ``cfg_rst_n``  4 ``cfg_clk`` cycles and 8 ``clk`` cycles
 ============== ============================================
+
+8. Open Items
+=============
+
+The items below stand in ``signoff/pending``. None of them changes a view
+of the hand-off, but the engine is not signed off while they stand.
+
+=================== ==========================================================
+Item                State
+=================== ==========================================================
+``cgh:gatesim``     one gate-level bench run (``reset_sweep`` seed 3 on the
+                    final netlist) missed its own coverage of the ``STATUS``
+                    clear offsets in run 13; every outcome was right, and the
+                    mended bench passes that run on the same netlist
+``cgh:rtl``         one register, ``u_row_fft_l1.input_tag``, is built by
+                    synthesis from lane 0's equal registers; the equivalence
+                    proof of the filled netlist passes
+``cgh_pair:levels`` the joint level waits for a passing whole run of the
+                    engine
+=================== ==========================================================
