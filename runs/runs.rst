@@ -38,6 +38,7 @@ Run   Record                      Stage        WNS (ps)  TNS (ps) Hold     Overf
 12    ``hold-1.rst``              fill, GDS    +42.9     0        +6.5     0          0     21,936               122,918 + 867,136 fillers
 13    ``signoff-5.rst``           sign-off     +47.5     0        +2.8     --         0     21,936               122,918 + 867,136 fillers
 14    ``pair-2.rst``              pair, GDS    --        --       --       0          0     165                  1,607 + 2 engines
+15    ``signoff-6.rst``           sign-off     +20.8     0        +24.5    --         0     165                  1,607 + 2 engines
 ===== =========================== ============ ========= ======== ======== ========== ===== ==================== ==================
 
 The synthesis slack is the synthesis tool's estimate with ideal clocks and
