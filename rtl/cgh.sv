@@ -263,21 +263,27 @@ module cgh #(
     .out_q     (fft_q[0])
   );
 
+  // Lane 1's transform and shift run in step with lane 0's and carry no tags
+  // of their own.
   cgh_fft #(
-    .TAG_W (TAG_W)
+    .TAG_W (TAG_W),
+    .MARKS (1'b0)
   ) u_row_fft_l1 (
     .clk       (clk),
     .rst       (rst),
     .en        (lane_on[1]),
     .in_first  (random_first[1]),
-    .in_tag    (random_tag[1]),
+    .in_tag    ('0),
     .in_i      (random_i[1]),
     .in_q      (random_q[1]),
-    .out_first (fft_first[1]),
-    .out_tag   (fft_tag[1]),
+    .out_first (),
+    .out_tag   (),
     .out_i     (fft_i[1]),
     .out_q     (fft_q[1])
   );
+
+  assign fft_first[1] = fft_first[0] && lane_on[1];
+  assign fft_tag[1]   = fft_tag[0];
 
   cgh_row_shift #(
     .TAG_W (TAG_W)
@@ -295,7 +301,8 @@ module cgh #(
   );
 
   cgh_row_shift #(
-    .TAG_W (TAG_W)
+    .TAG_W (TAG_W),
+    .MARKS (1'b0)
   ) u_row_shift_l1 (
     .clk       (clk),
     .rst       (rst),
@@ -303,11 +310,14 @@ module cgh #(
     .in_tag    (fft_tag[1]),
     .in_i      (fft_i[1]),
     .in_q      (fft_q[1]),
-    .out_first (row_first[1]),
-    .out_tag   (row_tag[1]),
+    .out_first (),
+    .out_tag   (),
     .out_i     (row_i[1]),
     .out_q     (row_q[1])
   );
+
+  assign row_first[1] = row_first[0] && lane_on[1];
+  assign row_tag[1]   = row_tag[0];
 
   // ----------------------------------------------------------------------------
   // Corner turn, column pass and hologram port

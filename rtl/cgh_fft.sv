@@ -2,7 +2,8 @@
 // cgh_fft.sv : radix-2^2 single-delay-feedback inverse FFT
 // ----------------------------------------------------------------------------
 module cgh_fft #(
-  parameter int TAG_W = 17
+  parameter int TAG_W = 17,
+  parameter bit MARKS = 1'b1
 ) (
   input  logic                    clk,
   input  logic                    rst,
@@ -75,7 +76,8 @@ module cgh_fft #(
   cgh_fft_track #(
     .TAG_W     (TAG_W),
     .LATENCY   (1),
-    .RESET_POS (reset_pos(1))
+    .RESET_POS (reset_pos(1)),
+    .TAGS      (MARKS)
   ) u_input_track (
     .clk         (clk),
     .rst         (rst),
@@ -110,7 +112,8 @@ module cgh_fft #(
     .WIDTH     (8),
     .DELAY     (512),
     .ROTATE    (1'b0),
-    .RESET_POS (reset_pos(stage_start(0) + 512 + 1))
+    .RESET_POS (reset_pos(stage_start(0) + 512 + 1)),
+    .TAGS      (MARKS)
   ) u_stage0_bf2i (
     .clk         (clk),
     .rst         (rst),
@@ -142,7 +145,8 @@ module cgh_fft #(
     .WIDTH     (8),
     .DELAY     (256),
     .ROTATE    (1'b1),
-    .RESET_POS (reset_pos(stage_start(0) + 512 + 256 + 2))
+    .RESET_POS (reset_pos(stage_start(0) + 512 + 256 + 2)),
+    .TAGS      (MARKS)
   ) u_stage0_bf2ii (
     .clk         (clk),
     .rst         (rst),
@@ -176,7 +180,8 @@ module cgh_fft #(
     .IN_WIDTH  (8),
     .STAGE     (0),
     .SHIFT     (8),
-    .RESET_POS (reset_pos(stage_start(1)))
+    .RESET_POS (reset_pos(stage_start(1))),
+    .TAGS      (MARKS)
   ) u_stage0_twiddle (
     .clk         (clk),
     .rst         (rst),
@@ -220,7 +225,8 @@ module cgh_fft #(
       .WIDTH     (10),
       .DELAY     (SIZE / 2),
       .ROTATE    (1'b0),
-      .RESET_POS (reset_pos(START + SIZE / 2 + 1))
+      .RESET_POS (reset_pos(START + SIZE / 2 + 1)),
+      .TAGS      (MARKS)
     ) u_bf2i (
       .clk         (clk),
       .rst         (rst),
@@ -254,7 +260,8 @@ module cgh_fft #(
       .WIDTH     (10),
       .DELAY     (SIZE / 4),
       .ROTATE    (1'b1),
-      .RESET_POS (reset_pos(START + SIZE / 2 + SIZE / 4 + 2))
+      .RESET_POS (reset_pos(START + SIZE / 2 + SIZE / 4 + 2)),
+      .TAGS      (MARKS)
     ) u_bf2ii (
       .clk         (clk),
       .rst         (rst),
@@ -289,7 +296,8 @@ module cgh_fft #(
         .IN_WIDTH  (10),
         .STAGE     (m),
         .SHIFT     (9),
-        .RESET_POS (reset_pos(stage_start(m + 1)))
+        .RESET_POS (reset_pos(stage_start(m + 1))),
+        .TAGS      (MARKS)
       ) u_twiddle (
         .clk         (clk),
         .rst         (rst),
@@ -319,18 +327,23 @@ module cgh_fft #(
   // ----------------------------------------------------------------------------
   // A block that starts by position wrap rather than by a restart carries a
   // zero tag.
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      out_first <= (reset_pos(LATENCY) == 0);
-      out_tag   <= '0;
-    end else if (en) begin
-      out_first <= (link_pos[5] == 10'd0);
-      if (link_restart[5]) begin
-        out_tag <= link_tag[5];
-      end else if (link_pos[5] == 10'd0) begin
-        out_tag <= '0;
+  if (MARKS) begin : g_marks
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        out_first <= (reset_pos(LATENCY) == 0);
+        out_tag   <= '0;
+      end else if (en) begin
+        out_first <= (link_pos[5] == 10'd0);
+        if (link_restart[5]) begin
+          out_tag <= link_tag[5];
+        end else if (link_pos[5] == 10'd0) begin
+          out_tag <= '0;
+        end
       end
     end
+  end else begin : g_no_marks
+    assign out_first = 1'b0;
+    assign out_tag   = '0;
   end
 
   always_ff @(posedge clk) begin

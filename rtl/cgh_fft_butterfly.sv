@@ -6,7 +6,8 @@ module cgh_fft_butterfly #(
   parameter int WIDTH     = 10,
   parameter int DELAY     = 1,
   parameter bit ROTATE    = 1'b0,
-  parameter int RESET_POS = 0
+  parameter int RESET_POS = 0,
+  parameter bit TAGS      = 1'b1
 ) (
   input  logic                    clk,
   input  logic                    rst,
@@ -95,7 +96,8 @@ module cgh_fft_butterfly #(
   cgh_fft_track #(
     .TAG_W     (TAG_W),
     .LATENCY   (DELAY + 1),
-    .RESET_POS (RESET_POS)
+    .RESET_POS (RESET_POS),
+    .TAGS      (TAGS)
   ) u_track (
     .clk         (clk),
     .rst         (rst),

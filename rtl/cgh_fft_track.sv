@@ -4,7 +4,8 @@
 module cgh_fft_track #(
   parameter int TAG_W     = 17,
   parameter int LATENCY   = 1,
-  parameter int RESET_POS = 0
+  parameter int RESET_POS = 0,
+  parameter bit TAGS      = 1'b1
 ) (
   input  logic             clk,
   input  logic             rst,
@@ -55,13 +56,9 @@ module cgh_fft_track #(
   // ----------------------------------------------------------------------------
   always_ff @(posedge clk) begin
     if (rst) begin
-      tag_pending <= '0;
       restart_out <= 1'b0;
       pos_out     <= 10'(RESET_POS);
     end else if (en) begin
-      if (restart_in) begin
-        tag_pending <= tag_in;
-      end
       restart_out <= fire;
       if (fire) begin
         pos_out <= '0;
@@ -69,6 +66,18 @@ module cgh_fft_track #(
         pos_out <= pos_out + 1'b1;
       end
     end
+  end
+
+  if (TAGS) begin : g_tag
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        tag_pending <= '0;
+      end else if (en && restart_in) begin
+        tag_pending <= tag_in;
+      end
+    end
+  end else begin : g_no_tag
+    assign tag_pending = '0;
   end
 
   assign tag_out = tag_pending;

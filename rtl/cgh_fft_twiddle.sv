@@ -6,7 +6,8 @@ module cgh_fft_twiddle #(
   parameter int IN_WIDTH  = 10,
   parameter int STAGE     = 1,
   parameter int SHIFT     = 9,
-  parameter int RESET_POS = 0
+  parameter int RESET_POS = 0,
+  parameter bit TAGS      = 1'b1
 ) (
   input  logic                       clk,
   input  logic                       rst,
@@ -185,7 +186,8 @@ module cgh_fft_twiddle #(
   cgh_fft_track #(
     .TAG_W     (TAG_W),
     .LATENCY   (LATENCY),
-    .RESET_POS (RESET_POS)
+    .RESET_POS (RESET_POS),
+    .TAGS      (TAGS)
   ) u_track (
     .clk         (clk),
     .rst         (rst),

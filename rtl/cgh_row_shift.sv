@@ -2,7 +2,8 @@
 // cgh_row_shift.sv : row output shift and symmetric saturation
 // ----------------------------------------------------------------------------
 module cgh_row_shift #(
-  parameter int TAG_W = 17
+  parameter int TAG_W = 17,
+  parameter bit MARKS = 1'b1
 ) (
   input  logic                    clk,
   input  logic                    rst,
@@ -35,14 +36,19 @@ module cgh_row_shift #(
   // ----------------------------------------------------------------------------
   // Block marks
   // ----------------------------------------------------------------------------
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      out_first <= 1'b0;
-      out_tag   <= '0;
-    end else begin
-      out_first <= in_first;
-      out_tag   <= in_tag;
+  if (MARKS) begin : g_marks
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        out_first <= 1'b0;
+        out_tag   <= '0;
+      end else begin
+        out_first <= in_first;
+        out_tag   <= in_tag;
+      end
     end
+  end else begin : g_no_marks
+    assign out_first = 1'b0;
+    assign out_tag   = '0;
   end
 
   // ----------------------------------------------------------------------------
