@@ -75,17 +75,6 @@ from   = ["u_registers.color*", "u_registers.row_shift*", "u_registers.seed*", "
 reason = "the configuration word is held while its request toggle is in flight, and the core takes it only on the synchronized toggle"
 
 # ----------------------------------------------------------------------------
-# Registers that synthesis rewrote
-# ----------------------------------------------------------------------------
-# Both row transforms take the same beats, marks and tags, so their control
-# registers are equal from reset on, and synthesis builds lane 1's tag input
-# from lane 0's equal registers. The project's equivalence proof of the
-# routed netlist against the RTL passes.
-[[retimed]]
-registers = ["u_row_fft_l1.input_tag*"]
-reason    = "synthesis builds the next state of lane 1's row-transform tag input from lane 0's registers, which carry the same marks and tags from reset on; the equivalence proof of the routed netlist (make equiv) passes"
-
-# ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 [[inserted]]
