@@ -1,19 +1,19 @@
 name,figure,value
 cgh,bench_cycles,1.58497e+06
 cgh,bench_subframe_cycles,524288
-cgh,cell_area_um2,21935.7
+cgh,cell_area_um2,21885.5
 cgh,core_area_um2,74095.6
 cgh,die_area_um2,75328
 cgh,excepted_endpoints,366
 cgh,exceptions,16
-cgh,hold_slack_ns,0.002825
+cgh,hold_slack_ns,0.006
 cgh,max_delays_ns,0.6896
 cgh,period_ns,0.6896
-cgh,power_mw,263.526
-cgh,setup_slack_ns,0.047525
-cgh,synth_cells,107064
-cgh,timed_endpoints,160924
-cgh,wire_length_um,699452
+cgh,power_mw,262.562
+cgh,setup_slack_ns,0.038704
+cgh,synth_cells,107745
+cgh,timed_endpoints,159708
+cgh,wire_length_um,690593
 cgh_pair,bench_cycles,1.05349e+06
 cgh_pair,bench_subframe_cycles,524288
 cgh_pair,cell_area_um2,165.075

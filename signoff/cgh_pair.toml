@@ -51,9 +51,9 @@ gds  = "$engine/gds/cgh.gds"
 lib  = { SS = "$engine/views/cgh_ss.lib", TT = "$engine/views/cgh_tt.lib", FF = "$engine/views/cgh_ff.lib" }
 
 # The engines' Liberty models carry no power, so each copy counts with the
-# power of the engine's own whole run at the workload (run 13)
+# power of the engine's own whole run at the workload (run 17)
 [power]
-macro_mw = { cgh = 263.5 }
+macro_mw = { cgh = 262.6 }
 
 # The kit's views serve, but its models are wrong or empty
 [[macro]]
