@@ -25,8 +25,8 @@ The sizing parameter is ``LANES`` (1 or 2). One lane carries one sample a
 cycle through its own phase randomizer, row pipeline and column pipeline. The
 design is built at ``LANES = 2``.
 
-The plan estimated about 80,000 cells. At two lanes synthesis gives 107,034
-cells (17,499 um\ :sup:`2`), and the routed engine holds about 132,000. One
+The plan estimated about 80,000 cells. At two lanes synthesis gives 107,745
+cells (17,487 um\ :sup:`2`), and the routed engine holds 124,802 (run 16). One
 lane would come near the estimate, at about 55,000 cells, but would double
 the subframe interval to 1,048,576 cycles, over the limit of 524,288, so the
 design keeps two lanes. The sign-off's size check holds the count under a
@@ -264,6 +264,14 @@ of subframe n, still in the row pipeline when subframe n+1 starts, keeps the
 settings of subframe n. The row tag holds a valid bit, the subframe number, the
 page, ``ROW_SHIFT`` and the row number. The column tag holds a valid bit, the
 hologram column and a first-column mark.
+
+The two row lanes take the same beats and run in step, so one set of block
+marks and row tags, carried by lane 0 from the randomizer through the row
+transform and the row shift, serves both. Lane 1's units are built without
+marks and tag registers of their own and keep only the position counters
+that drive their delays and twiddles. Two copies of one register would be
+equal from reset on, which synthesis and the register comparison against
+the RTL do not treat alike (``runs/rtl-1.rst``, ``runs/rtl-2.rst``).
 
 5.3 Transform pipeline
 ----------------------
@@ -558,9 +566,10 @@ that run on past their last strap beside a macro halo get a short strap at
 their end, because they ran to 8 mV there. The 256x256 macros keep the M5
 straps that cross their rails, about 2 mV.
 
-The sign-off's drop on run 12's layout (run 13) is 0.73% on VDD and 0.72%
+The sign-off's drop on run 12's layout (run 13) was 0.73% on VDD and 0.72%
 on VSS, 5.1 mV at a clock buffer on each, with 3.2 and 4.5 mV at the worst
-two-port macro and 2.0 mV at the 256x256 macros.
+two-port macro and 2.0 mV at the 256x256 macros. On run 16's layout (run
+17) it is 0.77% on VDD and 0.75% on VSS, 5.4 and 5.3 mV at clock buffers.
 
 Full scan replaces every flip-flop. Sixteen chains serve ``clk`` and one serves
 ``cfg_clk``. Clock gates are ASAP7 ICG cells with their test enable on
@@ -634,15 +643,15 @@ the engine's mean insertion from its clock pin. This is the reading of the
 pair's port budgets that the plan intends: each budget is the time outside
 the pair, counted from the clock edge at the registers that the port
 reaches. The layout measures both parts at each corner and writes them for
-the constraints; run 14 gave the arrivals below.
+the constraints; run 18 gave the arrivals below.
 
 ====== ============ ============ ============ ============
 Corner ``clk`` (ps) branch (ps)  ``cfg_clk``  branch (ps)
                                  (ps)
 ====== ============ ============ ============ ============
-SS     399.7        108.6        186.5        113.5
-TT     306.1        83.4         143.5        87.5
-FF     253.5        69.1         119.5        72.8
+SS     393.4        121.0        209.0        121.8
+TT     303.8        94.8         161.2        95.3
+FF     252.6        79.3         133.6        79.7
 ====== ============ ============ ============ ============
 
 The pair's own trees are the clocks ``clk_pair`` and ``cfg_clk_pair`` on the

@@ -67,8 +67,8 @@ All runs together reach the 90% bars of line and branch coverage
 (``signoff run --only coverage``). The twiddle saturation of stages 1 to 3
 is not reached, because no input in the symmetric range can reach it.
 
-The last mutants check caught 27 of the 30 mutants drawn over all modules (bar
-26) and 19 of the 20 in control logic (bar 14). The four survivors change
+The mutants check of sign-off run 17 caught 27 of the 30 mutants drawn over
+all modules (bar 26) and 19 of the 20 in control logic (bar 14). The four survivors change
 nothing that an input sequence can observe, as reasoned below, so no test was
 written for them.
 
@@ -236,7 +236,11 @@ came back to the same clock phase every five trials in ``reset_sweep`` seed
 and the run failed after 25 trials in sign-off run 13 (10/0/5 meetings at
 -1/0/+1). The trials after the sweep now aim each bit's plan at an offset
 that it has not met, from the error that it showed, and that run passes on
-the routed netlist in 6 trials from each random start. At the rated clocks a read at the third ``cfg_clk`` edge after the
+the routed netlist in 6 trials from each random start. In sign-off run 17
+every gate-level run passed on the synthesized and the final netlist of run
+16, from three random starts and from all ones.
+
+At the rated clocks a read at the third ``cfg_clk`` edge after the
 event showed it in 11 of 15 trials, and every read from the fourth edge on
 showed it. At 20 ns the event first showed at the eleventh edge. Both the
 engine and each pair copy left 32 words of the cut subframe after the guard.
@@ -245,9 +249,9 @@ The collision is checked for ``STREAM`` and ``RSP_ERR`` only, because the
 causes of ``CTW_DROP`` and ``COL_DISCARD`` lie inside the engine. Zero-delay
 simulation cannot show the synchronizer resolving late when the two clock
 edges nearly meet. The three-column case after the guard is not reached. The
-gate-level runs of the engine bench all passed in run 10, on the synthesized
-and the final netlist from four starts each, at about 20 minutes a run on the
-engine's 132,000 cells; they are too slow for CI and run only in
+gate-level runs of the engine bench all passed in run 17, on the synthesized
+and the final netlist from four starts each, in 91 minutes for the 64 runs
+on the engine's 124,802 cells; they are too slow for CI and run only in
 ``make signoff``. The scan shift simulation
 has zero delays and checks the shift path only, not capture. Equivalence is
 proved in functional mode only (``scan_en`` held at 0), with glitches and

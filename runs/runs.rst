@@ -39,6 +39,11 @@ Run   Record                      Stage        WNS (ps)  TNS (ps) Hold     Overf
 13    ``signoff-5.rst``           sign-off     +47.5     0        +2.8     --         0     21,936               122,918 + 867,136 fillers
 14    ``pair-2.rst``              pair, GDS    --        --       --       0          0     165                  1,607 + 2 engines
 15    ``signoff-6.rst``           sign-off     +20.8     0        +24.5    --         0     165                  1,607 + 2 engines
+16    ``rtl-2.rst``               synthesis    --        --       --       --         --    17,487               107,745 + 16 macros
+16    ``rtl-2.rst``               routing      +32.7     0        +9.4     0          0     21,886               124,802 + 11,464 taps
+16    ``rtl-2.rst``               fill, GDS    +32.7     0        +9.4     0          0     21,886               124,802 + 869,160 fillers
+17    ``signoff-7.rst``           sign-off     +38.7     0        +6.0     --         0     21,886               124,802 + 869,160 fillers
+18    ``signoff-8.rst``           pair, GDS    --        --       --       0          0     165                  1,607 + 2 engines
 ===== =========================== ============ ========= ======== ======== ========== ===== ==================== ==================
 
 The synthesis slack is the synthesis tool's estimate with ideal clocks and
@@ -68,4 +73,7 @@ leaves (``hold-1.rst``); its first two layouts stopped on two edges over at
 the middle stripe channel's mouth and on a stream-register skew of 22.5 ps,
 and the rows are the third. Run 13 is the engine's whole sign-off run on
 run 12's layout; its hold figure is the worst of both modes (shift at FF,
-+7.6 ps in ``func``).
++7.6 ps in ``func``). Run 16 takes the RTL change of ``rtl-2.rst`` from
+synthesis to GDS with no change to the flow, and run 17 is the engine's
+whole sign-off run on it, whose hold figure is +6.0 ps at FF in both modes.
+Run 18 is the joint level laid out again on run 16's engine.
