@@ -59,17 +59,17 @@ DR-6  With the copies touching the pair's    serious  A margin of about 10 um on
       ports could only sit on the copies'             hold a buffer for every pair port (spec   buffer at each of 1,585 ports)
       pins, with no buffer between                    11)
 DR-7  A hand-built trunk with the tree       serious  The tree builder builds the whole tree    ``make check-clock`` at SS on run
-      builder below it leaves gated leaves            from the pin. The project's script        12 (``runs/hold-1.rst``: 348 ps,
-      45 to 65 ps late, 70 to 90 ps of skew           measures insertion, skew and the stream   37.5 ps, 14.2 ps)
+      builder below it leaves gated leaves            from the pin. The project's script        16 (``runs/rtl-2.rst``: 324.1 ps,
+      45 to 65 ps late, 70 to 90 ps of skew           measures insertion, skew and the stream   35.4 ps, 4.3 ps)
                                                       register skew
-DR-8  Each copy fed only from the south      serious  The joint level lays the chip's M8 and    ir check of ``cgh`` in run 13
-      strip drops about 23 mV (3.3%)                  M9 grid over both copies, fed from M9     (0.73% against 1%) and of
+DR-8  Each copy fed only from the south      serious  The joint level lays the chip's M8 and    ir check of ``cgh`` in run 17
+      strip drops about 23 mV (3.3%)                  M9 grid over both copies, fed from M9     (0.77% against 1%) and of
                                                       pins (spec 11)                            ``cgh_pair`` with the engines'
-                                                                                                power in run 14 (1.42% against
-                                                                                                2%)
-DR-9  Two copies could use 430 ps each of    minor    A register at every stream pin,           ``make check-flat`` on runs 12 and
-      their cycle at the joint, 860 ps                ``tgt_out_*`` output delay of 450 ps in   14: joint setup +322.2 ps at SS,
-      against about 630 ps available; hold            the SDC, and stream-register skew         hold +60.4 ps at FF, 16.1 ps of
+                                                                                                power in run 19 (1.42%
+                                                                                                against 2%)
+DR-9  Two copies could use 430 ps each of    minor    A register at every stream pin,           ``make check-flat`` on runs 16 and
+      their cycle at the joint, 860 ps                ``tgt_out_*`` output delay of 450 ps in   18: joint setup +328.4 ps at SS,
+      against about 630 ps available; hold            the SDC, and stream-register skew         hold +59.7 ps at FF, 6.3 ps of
       at FF failed by 13 ps at 60 ps skew             within 20 ps (spec 10)                    skew across the joint
 DR-10 Four stripe-buffer macros side by      minor    The stripe buffer takes the east 165 um,  The placed floorplan and the
       side need about 163 um with their               the column region 75 um and the row       floorplan check in CI

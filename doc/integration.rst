@@ -57,14 +57,14 @@ the model's cell delays by 5% as it does its own cells.
 ``make check-liberty`` times the routed engine flat and its model under the
 same constraints in each mode and at each corner, and compares the setup and
 hold slack of every port at each of its clocks, against a limit of 10 ps.
-The worst differences on the layout of run 12 are given below.
+The worst differences on the layout of run 16 are given below.
 
 ====== ============== ==============
 Corner Functional     Shift
 ====== ============== ==============
-SS     0.71 ps        0.71 ps
-TT     0.51 ps        0.51 ps
-FF     0.34 ps        0.34 ps
+SS     0.53 ps        0.66 ps
+TT     0.36 ps        0.45 ps
+FF     0.34 ps        0.35 ps
 ====== ============== ==============
 
 2. Placement and Abutment
@@ -94,15 +94,15 @@ it.
 ====== ================== ===================== =====================
 Corner ``clk`` mean (ps)  ``cfg_clk`` mean (ps) ``clk`` insertion (ps)
 ====== ================== ===================== =====================
-SS     291.1              73.0                  348.3 (limit 380)
-TT     222.7              56.0                  --
-FF     184.4              46.7                  216.1
+SS     272.4              87.2                  324.1 (limit 380)
+TT     209.0              65.9                  --
+FF     173.3              53.9                  210.4
 ====== ================== ===================== =====================
 
 The Liberty models hold the insertion as clock tree path arcs of the clock
-pins. The skew of ``clk`` is 37.5 ps at SS and 21.2 ps at FF, and the skew
-between the west and east stream registers 14.2 ps at SS and 4.8 ps at FF
-(run 12, ``make check-clock``). The tree stage sizes the stream registers'
+pins. The skew of ``clk`` is 35.4 ps at SS and 32.2 ps at FF, and the skew
+between the west and east stream registers 4.3 ps at SS and 3.4 ps at FF
+(run 16, ``make check-clock``). The tree stage sizes the stream registers'
 leaves to hold that skew, because hold across an abutted joint rests on it.
 
 4. Port Budgets
@@ -127,8 +127,8 @@ A level above times these budgets against a virtual clock that arrives with
 the engine's registers: its own clock path to the engine's clock pin plus
 the mean arrival of section 3. The joint level ``cgh_pair`` does so with
 virtual clocks ``clk`` and ``cfg_clk`` at the branch to each copy plus the
-engine's arrival, both measured by its layout at each corner (399.7 ps for
-``clk`` at SS in run 14, of which 108.6 ps is the branch), while its real
+engine's arrival, both measured by its layout at each corner (393.4 ps for
+``clk`` at SS in run 18, of which 121.0 ps is the branch), while its real
 trees are ``clk_pair`` and ``cfg_clk_pair`` (spec section 11). Timed from
 the clock pin instead, every budget would lose the engine's insertion.
 
@@ -143,7 +143,7 @@ level shows (spec section 11). The static drop inside the engine is held to
 1% of the supply and the chip's grid has the remaining 2%. The sign-off's
 drop counts each macro at its Liberty power at the workload plus the
 specification's 3.0 mW (256x256) or 1.0 mW (two-port), which is 7.0 and 8.9
-mW, and the engine at 263.8 mW (run 10's workload).
+mW, and the engine at 262.6 mW (run 17's workload).
 
 The sign-off's analysis takes a hardened block's current at its centre line,
 on every supply pin. The chip's M8 must therefore stand close to the engine's
@@ -202,14 +202,14 @@ reset pin enters only the first stage of two-flop synchronizers, listed
 below, and the synchronized reset is synchronous from there on, so the chip
 may assert and release the pins at any time. The table gives the engine's
 own part of each path at SS, from the pin through the setup time of the
-first stage.
+first stage, as timed on run 16's extracted layout.
 
 ============== =============================== =========== ===============
 Pin            First stage                     Clock       Engine's part
 ============== =============================== =========== ===============
-``rst_n``      ``u_reset_core.stage[0]``       ``clk``     41.4 ps
-``cfg_rst_n``  ``u_reset_cfg_core.stage[0]``   ``clk``     39.4 ps
-``cfg_rst_n``  ``u_reset_cfg.stage[0]``        ``cfg_clk`` 35.3 ps
+``rst_n``      ``u_reset_core.stage[0]``       ``clk``     50.6 ps
+``cfg_rst_n``  ``u_reset_cfg_core.stage[0]``   ``clk``     48.6 ps
+``cfg_rst_n``  ``u_reset_cfg.stage[0]``        ``cfg_clk`` 48.3 ps
 ============== =============================== =========== ===============
 
 In both modes the engine's constraints bound each reset path to one core
@@ -219,7 +219,7 @@ asynchronous input has no hold requirement. The chip must keep this bound
 over the whole path from its own reset source to the first stage. It
 constrains its part to each pin in the same way, with
 ``set_max_delay -ignore_clock_latency`` and ``set_false_path -hold``, and
-with a bound of at most 648 ps, which is 689.6 ps less the largest part
+with a bound of at most 639 ps, which is 689.6 ps less the largest part
 inside the engine.
 
 The models of both modes carry no hold arc for the resets. They do carry a
@@ -243,19 +243,10 @@ Reset          Minimum length
 8. Open Items
 =============
 
-The items below stand in ``signoff/pending``. None of them changes a view
-of the hand-off, but the engine is not signed off while they stand.
-
-=================== ==========================================================
-Item                State
-=================== ==========================================================
-``cgh:gatesim``     one gate-level bench run (``reset_sweep`` seed 3 on the
-                    final netlist) missed its own coverage of the ``STATUS``
-                    clear offsets in run 13; every outcome was right, and the
-                    mended bench passes that run on the same netlist
-``cgh:rtl``         one register, ``u_row_fft_l1.input_tag``, is built by
-                    synthesis from lane 0's equal registers; the equivalence
-                    proof of the filled netlist passes
-``cgh_pair:levels`` the joint level waits for a passing whole run of the
-                    engine
-=================== ==========================================================
+No item stands in ``signoff/pending``. The engine and the joint level each
+passed a whole sign-off run on the layouts that the hand-off is built from
+(runs 17 and 19). The margins that the chip should know are hold at FF,
++6.0 ps in both modes at a stripe-buffer macro's write-data pin, and setup
+at SS, +38.7 ps inside the engine. Timing to and from the macros and the
+macros' share of power and drop rest on their abstract, typical-only models
+and are estimates.
