@@ -73,3 +73,18 @@ is the project's own check of section 2. DRC ran on 365 of the pair's 1,824
 windows, as the command draws them, and 241,327 markers in 19 rules that
 stock blocks break too were not judged. The engines' power in the drop
 rests on run 17's figure and the macros' abstract models.
+
+5. Release Bars
+===============
+
+Run 20 is ``signoff run signoff/cgh_pair.toml -j 14 --release`` on the same
+layout, started at commit ``f8573c1``, after run 19's figures were committed to
+``runs/signoff.csv``. It took 46 minutes and gave the same figures:
+
+::
+
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS cgh_pair: 29 passed; not applicable: frozen, antenna, rebuilt,
+    goals, faults
+
+The engine has no run with the release bars yet.
