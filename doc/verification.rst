@@ -131,22 +131,22 @@ Check                          What passes                                  Seen
                                                                             against the wrong COLOR)
 ============================== ============================================ ======================================
 
-The figures of these checks on the layouts of runs 12 and 14 are given below.
+The figures of these checks on the layouts of runs 16 and 18 are given below.
 
 ======================= ================================================================
 Check                   Result
 ======================= ================================================================
 ``check-scan``          17 chains, 128 bits each
-``check-clock``         insertion 348.3 ps, skew 37.5 ps, stream skew 14.2 ps at SS
+``check-clock``         insertion 324.1 ps, skew 35.4 ps, stream skew 4.3 ps at SS
 ``check-pins``          51 pairs match, 849 pins agree between LEF and DEF
-``check-vt``            SLVT 7.65% of 122,918 cells
-``check-liberty``       worst difference 0.71 ps (SS), 0.51 ps (TT), 0.34 ps (FF),
-                        the same in both modes
+``check-vt``            SLVT 6.44% of 124,802 cells
+``check-liberty``       worst difference 0.53 ps (SS), 0.36 ps (TT), 0.34 ps (FF) in
+                        the functional mode, 0.66, 0.45 and 0.35 ps in the shift mode
 ``equiv``               the filled netlist equals the RTL (``scan_en`` at 0)
 ``pair-equiv``          equivalent, 895 outputs and 748 engine pins compared
-``check-flat``          worst setup +20.8 ps at SS, hold +7.0 ps at FF; joint setup
-                        +322.2 ps at SS, joint hold +60.4 ps at FF, joint skew 16.1 ps
-                        at SS and 6.2 ps at FF
+``check-flat``          worst setup +26.8 ps at SS, hold +9.4 ps at FF; joint setup
+                        +328.4 ps at SS, joint hold +59.7 ps at FF, joint skew 6.3 ps
+                        at SS and 4.9 ps at FF
 ======================= ================================================================
 
 4. Joint Level Bench
