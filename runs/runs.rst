@@ -46,6 +46,7 @@ Run   Record                      Stage        WNS (ps)  TNS (ps) Hold     Overf
 18    ``signoff-8.rst``           pair, GDS    --        --       --       0          0     165                  1,607 + 2 engines
 19    ``signoff-8.rst``           sign-off     +35.4     0        +26.5    --         0     165                  1,607 + 2 engines
 20    ``signoff-8.rst``           release      +35.4     0        +26.5    --         0     165                  1,607 + 2 engines
+21    ``signoff-9.rst``           release      +38.7     0        +6.0     --         0     21,886               124,802 + 869,160 fillers
 ===== =========================== ============ ========= ======== ======== ========== ===== ==================== ==================
 
 The synthesis slack is the synthesis tool's estimate with ideal clocks and
@@ -79,4 +80,5 @@ run 12's layout; its hold figure is the worst of both modes (shift at FF,
 synthesis to GDS with no change to the flow, and run 17 is the engine's
 whole sign-off run on it, whose hold figure is +6.0 ps at FF in both modes.
 Run 18 is the joint level laid out again on run 16's engine, run 19 its
-whole sign-off run and run 20 the same run with the release bars.
+whole sign-off run and run 20 the same run with the release bars. Run 21
+is the engine's whole sign-off run with the release bars on run 16's layout.
