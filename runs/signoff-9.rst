@@ -35,9 +35,9 @@ antenna, rebuilt, levels and faults had nothing to judge.
     levels, faults
 
 Every figure equals run 17's, as the table below shows. Run 17's record
-gives a port skew of 21.2 ps against the functional limit of 34.5 ps. That
-figure is the shift mode's, whose limit is 250 ps, and on the same layout
-this run reads 11.8 ps in ``func``.
+gives a port skew of 21.2 ps beside the functional limit of 34.5 ps. That
+is the command's summary figure, the worst of both modes, and it comes from
+the shift mode, whose limit is 250 ps. In ``func`` this run reads 11.8 ps.
 
 =========== ================================== ==================================
 Check       Run 17                             Run 21
