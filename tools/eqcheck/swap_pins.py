@@ -51,14 +51,20 @@ def gate_before_port(port, instances, drivers):
     return gate
 
 
-# A1 and the first B pin sit in different terms of every AO, OA, AOI and OAI
-# cell of the kit, so the swap always changes the function
+# An A pin and a B pin sit in different terms of every AO, OA, AOI and OAI
+# cell of the kit. Synthesis can tie one net to both terms (AO332 with A1
+# and B1 on one net), so the first pair on two different nets is taken.
 def pins_to_swap(gate):
     match, pins = gate
-    second = "B" if "B" in pins else "B1"
-    if "A1" not in pins or second not in pins:
+    first_pins = [name for name in sorted(pins) if re.fullmatch(r"A\d", name)]
+    second_pins = [name for name in sorted(pins) if re.fullmatch(r"B\d?", name)]
+    if not first_pins or not second_pins:
         raise ValueError(f"{match.group(1)} {match.group(2).strip()} has no A1 and B pins")
-    return "A1", second
+    for first in first_pins:
+        for second in second_pins:
+            if pins[first].group(2).strip() != pins[second].group(2).strip():
+                return first, second
+    raise ValueError(f"every A and B pin of {match.group(2).strip()} shares one net")
 
 
 def swap(text, gate, first_pin, second_pin):
