@@ -142,7 +142,7 @@ ci-early:
 ci-floorplan: check-floorplan check-floorplan-negative
 
 ci-equiv:
-	$(CI_MAKE) equiv
+	$(CI_MAKE) equiv equiv-negative
 
 # ----------------------------------------------------------------------------
 # Floorplan and scan targets
