@@ -108,8 +108,9 @@ Check                          What passes                                  Seen
 ``make check-floorplan``       utilization, aspect, frozen outline,         ``make check-floorplan-negative``
                                macros, keep-outs, pins, chains, routing     (a pin moved, a macro rotated, the
                                layers                                       die one abutment step wider)
-``make equiv``                 the last layout netlist equals the RTL       ``make equiv-negative`` (two pins of
-                                                                            one gate swapped)
+``make equiv``                 the last layout netlist equals the RTL       ``make equiv-negative`` (an A and a
+                                                                            B pin on different nets swapped in
+                                                                            the gate before ``cfg_ack``)
 ``make check-scan``            a sequence shifted through all 17 chains of  ``make check-scan-negative`` (two SI
                                the routed netlist leaves each ``scan_out``  nets swapped in chain 3, chain 16
                                after the reported length and polarity       claimed one flop longer)
@@ -132,6 +133,11 @@ Check                          What passes                                  Seen
 ============================== ============================================ ======================================
 
 The figures of these checks on the layouts of runs 16 and 18 are given below.
+The ``make signoff`` of runs 22 and 23 gave the same figures on equal
+layouts. There, ``equiv-negative`` stopped before its proof, because the
+swap then took A1 and B1, which synthesis had tied to one net. With the swap
+of the table it failed the proof at ``cfg_ack``, as it must, on the same
+layout.
 
 ======================= ================================================================
 Check                   Result

@@ -47,6 +47,10 @@ Run   Record                      Stage        WNS (ps)  TNS (ps) Hold     Overf
 19    ``signoff-8.rst``           sign-off     +35.4     0        +26.5    --         0     165                  1,607 + 2 engines
 20    ``signoff-8.rst``           release      +35.4     0        +26.5    --         0     165                  1,607 + 2 engines
 21    ``signoff-9.rst``           release      +38.7     0        +6.0     --         0     21,886               124,802 + 869,160 fillers
+22    ``signoff-9.rst``           fill, GDS    +32.7     0        +9.4     0          0     21,886               124,802 + 869,160 fillers
+22    ``signoff-9.rst``           sign-off     +38.7     0        +6.0     --         0     21,886               124,802 + 869,160 fillers
+23    ``signoff-9.rst``           pair, GDS    --        --       --       0          0     165                  1,607 + 2 engines
+23    ``signoff-9.rst``           sign-off     +35.4     0        +26.5    --         0     165                  1,607 + 2 engines
 ===== =========================== ============ ========= ======== ======== ========== ===== ==================== ==================
 
 The synthesis slack is the synthesis tool's estimate with ideal clocks and
@@ -82,3 +86,7 @@ whole sign-off run on it, whose hold figure is +6.0 ps at FF in both modes.
 Run 18 is the joint level laid out again on run 16's engine, run 19 its
 whole sign-off run and run 20 the same run with the release bars. Run 21
 is the engine's whole sign-off run with the release bars on run 16's layout.
+Runs 22 and 23 are one ``make signoff`` from a clean checkout of
+``de44ee7``, which built the engine and the pair again from the RTL (the
+same layouts as runs 16 and 18) and ran both whole sign-off runs and the
+project's checks.

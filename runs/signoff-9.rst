@@ -3,7 +3,7 @@
 .. ----------------------------------------------------------------------------
 
 ====================================================
-Run 21: Release Bars of the Engine
+Runs 21 to 23: Release Bars and ``make signoff``
 ====================================================
 
 1. Purpose
@@ -57,9 +57,79 @@ coverage    lines 99.0%, branches 98.5%        lines 99.0%, branches 98.5%
 rtl         pass (47 points on random cycles)  pass (47 points on random cycles)
 =========== ================================== ==================================
 
-3. Not Checked
+3. ``make signoff`` from a Clean Checkout
+=========================================
+
+Runs 22 and 23 are one ``make signoff SIGNOFF_CORES=14`` in a fresh clone of
+commit ``de44ee7``, with its own build folder. It removed both levels'
+builds, laid the engine out again from the RTL (run 22), then the joint
+level on the new views (run 23), and ran the whole sign-off of each level
+with ``--record`` and the project's nine checks with their negative cases.
+It took 3 hours 25 minutes: 8 minutes for both layouts, 2 hours 25 minutes
+in the engine's sign-off, 45 minutes in the pair's and 6 minutes in the
+checks.
+
+The layouts equal those of runs 16 and 18. The synthesized netlist and the
+filled DEF have run 16's checksums, and both GDS files differ from runs 16
+and 18 only in the time stamps of their library and structure records. The
+recorded figures of both levels equal the committed ``runs/signoff.csv``
+row for row.
+
+::
+
+    SIGNOFF PASS cgh: 27 passed; not applicable: lock, frozen, antenna, rebuilt,
+    levels, faults, record
+    SIGNOFF PASS cgh_pair: 27 passed; not applicable: lock, frozen, antenna,
+    rebuilt, goals, faults, record
+    check-xprop passed
+    check-scan passed
+    check-clock passed
+    check-pins passed
+    check-vt passed
+    check-liberty passed
+    equiv FAILED (see build/signoff/equiv.log)
+    pair-equiv passed
+    check-flat passed
+    signoff: 1 steps did not pass
+
+The lock comparison is not applicable in a clone that stands alone, and it
+passed in runs 20 and 21 on the same files. Every figure of the two levels
+and of the eight passing checks equals the README's table (runs 16 to 21).
+
+The step that failed is the negative case of ``equiv``. The proof itself
+found the filled netlist equal to the RTL (456 outputs and 3,296 macro pins
+compared, no point left open, 59 s). The negative case builds a copy of the
+netlist with two pins of the gate before ``cfg_ack``'s register swapped, and
+it stopped before the proof:
+
+::
+
+    eqcheck fill: EQUIVALENT (exit 0)
+    swap_pins: build/cgh/eqcheck/inputs/fill.v: A1 and B1 of \u_registers._347_ share a net
+
+Synthesis maps that gate to an AO332x1 with one net on A1 and B1, so swapping
+those two pins changes nothing. CI runs ``make equiv`` without its negative
+case, and this layout's netlist had not met the negative case before. The
+script now takes the first A and B pins on different nets (commit
+``624aa61``). On the same clone and layout, ``make equiv-negative`` then
+swapped A1 and B2 and the proof failed, as it must:
+
+::
+
+    swap_pins: AO332x1_ASAP7_75t_L \u_registers._347_ before cfg_ack: A1 and B2 swapped
+    eqcheck fill_swapped: NOT-EQUIVALENT (exit 1)
+      why                    the designs differ at cfg_ack in frame 8
+    equiv-negative: the swapped gate before cfg_ack fails the proof, as it must
+
+``make signoff`` has not been run again on a commit with that change, so
+the project's rule for sign-off (one such run with SIGNOFF PASS at every
+level and every script passing) is not met yet. ``signoff/pending`` lists
+the item under ``equiv``.
+
+4. Not Checked
 ==============
 
-As in run 17, DRC ran on 156 of the die's 777 windows, as the command draws
-them, and the paths to the macros and the macros' power rest on their
-typical-only, abstract models and are estimates.
+As in run 17, DRC ran on 156 of the engine's 777 windows and on 365 of the
+pair's 1,824, as the command draws them, and the paths to the macros and
+the macros' power rest on their typical-only, abstract models and are
+estimates.
