@@ -243,16 +243,13 @@ Reset          Minimum length
 8. Open Items
 =============
 
-One item stands in ``signoff/pending``, and it concerns the project's own
-equivalence check, not the views. In the ``make signoff`` of runs 22 and 23
-the proof found the filled netlist equal to the RTL, but the negative case
-of that check could not build its changed netlist. The script is mended,
-and its negative case failed the proof, as it must, on the same layout. The
-engine and the joint level each passed a whole sign-off run on the layouts
-that the hand-off is built from (runs 17 and 19), again in that ``make
-signoff`` from a clean checkout, and with the release bars (runs 21 and
-20). The margins that the chip should know are hold at FF,
-+6.0 ps in both modes at a stripe-buffer macro's write-data pin, and setup
-at SS, +38.7 ps inside the engine. Timing to and from the macros and the
-macros' share of power and drop rest on their abstract, typical-only models
-and are estimates.
+``signoff/pending`` is empty. The engine and the joint level each passed a
+whole sign-off run on the layouts that the hand-off is built from, in the
+``make signoff`` from a clean checkout of runs 24 and 25, with every check
+of the project passing, and with the release bars (runs 21 and 20). The
+margins that the chip should know are hold at FF, +6.0 ps in both modes at
+a stripe-buffer macro's write-data pin, and setup at SS, +38.7 ps inside
+the engine. Timing to and from the macros and the macros' share of power
+and drop rest on their abstract, typical-only models and are estimates.
+The sign-off's DRC ran its deck on a draw of each die's windows, not on the
+whole die (``runs/signoff-10.rst``, section 4).

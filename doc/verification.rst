@@ -133,11 +133,11 @@ Check                          What passes                                  Seen
 ============================== ============================================ ======================================
 
 The figures of these checks on the layouts of runs 16 and 18 are given below.
-The ``make signoff`` of runs 22 and 23 gave the same figures on equal
-layouts. There, ``equiv-negative`` stopped before its proof, because the
-swap then took A1 and B1, which synthesis had tied to one net. With the swap
-of the table it failed the proof at ``cfg_ack``, as it must, on the same
-layout.
+The ``make signoff`` of runs 24 and 25 gave the same figures on equal
+layouts, and every check and its negative case passed there. In runs 22 and
+23, ``equiv-negative`` had stopped before its proof, because the swap then
+took A1 and B1, which synthesis had tied to one net. The swap of the table
+takes the first A and B pins on different nets.
 
 ======================= ================================================================
 Check                   Result

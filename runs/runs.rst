@@ -51,6 +51,12 @@ Run   Record                      Stage        WNS (ps)  TNS (ps) Hold     Overf
 22    ``signoff-9.rst``           sign-off     +38.7     0        +6.0     --         0     21,886               124,802 + 869,160 fillers
 23    ``signoff-9.rst``           pair, GDS    --        --       --       0          0     165                  1,607 + 2 engines
 23    ``signoff-9.rst``           sign-off     +35.4     0        +26.5    --         0     165                  1,607 + 2 engines
+24    ``signoff-10.rst``          fill, GDS    +32.7     0        +9.4     0          0     21,886               124,802 + 869,160 fillers
+24    ``signoff-10.rst``          sign-off     +38.7     0        +6.0     --         0     21,886               124,802 + 869,160 fillers
+25    ``signoff-10.rst``          pair, GDS    --        --       --       0          0     165                  1,607 + 2 engines
+25    ``signoff-10.rst``          sign-off     +35.4     0        +26.5    --         0     165                  1,607 + 2 engines
+26    ``signoff-10.rst``          DRC draw     --        --       --       --         0     165                  1,607 + 2 engines
+27    ``signoff-10.rst``          DRC draw     --        --       --       --         0     165                  1,607 + 2 engines
 ===== =========================== ============ ========= ======== ======== ========== ===== ==================== ==================
 
 The synthesis slack is the synthesis tool's estimate with ideal clocks and
@@ -89,4 +95,7 @@ is the engine's whole sign-off run with the release bars on run 16's layout.
 Runs 22 and 23 are one ``make signoff`` from a clean checkout of
 ``de44ee7``, which built the engine and the pair again from the RTL (the
 same layouts as runs 16 and 18) and ran both whole sign-off runs and the
-project's checks.
+project's checks. Runs 24 and 25 are the same ``make signoff`` at ``0683971``,
+whose only change to the build and checks is the equivalence check's
+negative case, and every step passed there. Runs 26 and 27 are two more draws of the pair's
+DRC windows on run 25's GDS (``--only drc`` with seeds 2 and 3).
