@@ -34,3 +34,6 @@ SIM           = $(SIM_TOOL)
 EQUIV         = $(EQUIV_TOOL)
 
 TOOL_FILES    := tools/tools.mk $(SYNTH_SCRIPT) $(PNR_HOOK)
+
+# Names that no hand-off file may carry, as an extended pattern
+TOOL_NAMES    := $(SYNTH_TOOL)|$(PNR_TOOL)|$(SIM_TOOL)|$(EQUIV_TOOL)
