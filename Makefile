@@ -218,11 +218,13 @@ HANDOFF_DIR := $(BUILD)/handoff
 
 .PHONY: handoff
 
+# The flow's constraints read the layout through the sign-off helper, so the
+# package carries standalone constraints for each mode and corner instead.
 handoff: $(GDS_DIR)/$(DESIGN).gds $(VIEWS_DIR)/$(DESIGN).lef
-	$(MAKE) --no-print-directory check-pins
+	$(MAKE) --no-print-directory check-pins handoff-constraints
 	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)
 	cp $(GDS_DIR)/$(DESIGN).gds $(VIEWS_DIR)/$(DESIGN).lef $(VIEW_LIBS) $(VIEWS_DIR)/*.arrival.tcl \
-	    $(VIEWS_DIR)/pin_report.rst $(FILL_DIR)/$(DESIGN).v $(SDC_FILES) $(HANDOFF_DIR)/
+	    $(VIEWS_DIR)/pin_report.rst $(FILL_DIR)/$(DESIGN).v $(HANDOFF_SDCS) $(HANDOFF_DIR)/
 	cp $(ROUTE_DIR)/route.spef $(HANDOFF_DIR)/$(DESIGN).spef
 	@ls $(HANDOFF_DIR)
 

@@ -35,9 +35,8 @@ Netlist             ``cgh.v``                    the filled layout, without
                                                  taps and fillers
 Parasitics          ``cgh.spef``                 the flow's extraction of the
                                                  routed wires
-Constraints         ``cgh_func.sdc``,            the project's constraints by
-                    ``cgh_shift.sdc``,           mode
-                    ``cgh_common.sdc``
+Constraints         ``cgh_MODE_CORNER.sdc``      standalone constraints of each
+                                                 mode and corner (section 4.1)
 Clock arrival       ``cgh_CORNER.arrival.tcl``   the mean arrival at the
                                                  registers, per corner
 Pin report          ``pin_report.rst``           the LEF and the final DEF
@@ -47,8 +46,9 @@ Each Liberty model is written in a session that holds only its own mode and
 corner, from constraints without a driving cell, so that no arc counts a
 driver and the fast model holds the fast clock-to-output times. The
 functional models (libraries ``cgh_ss``, ``cgh_tt`` and ``cgh_ff``) are
-written from ``cgh_func.sdc`` and the shift models (``cgh_shift_ss`` and so
-on) from ``cgh_shift.sdc``, each with ``cgh_common.sdc``. Both sets describe
+written from the flow's ``constraints/cgh_func.sdc`` and the shift models
+(``cgh_shift_ss`` and so on) from ``constraints/cgh_shift.sdc``, each with
+``constraints/cgh_common.sdc``. Both sets describe
 the same cell ``cgh``, so a level above reads the set of the mode that it
 times. The models' setup and hold checks already hold the 5% and 10% derates
 of the constraints, while their delay arcs do not, so a level above derates
@@ -131,6 +131,66 @@ engine's arrival, both measured by its layout at each corner (393.4 ps for
 ``clk`` at SS in run 18, of which 121.0 ps is the branch), while its real
 trees are ``clk_pair`` and ``cfg_clk_pair`` (spec section 11). Timed from
 the clock pin instead, every budget would lose the engine's insertion.
+
+4.1 Standalone Constraints
+--------------------------
+
+The flow's constraints in ``constraints/`` find the register nearest the
+mean arrival through the sign-off command's helper on the layout, so they
+read only inside the flow. The package therefore carries constraints that
+read alone in a plain timing session, one file for each mode and corner
+(``cgh_func_ss.sdc`` to ``cgh_shift_ff.sdc``). Each holds the clocks,
+uncertainty, derates, driving cell, loads, case analysis and exceptions of
+its mode with their reasons, and times every port against a virtual clock
+(``clk_io``, ``cfg_clk_io``) whose latency is the clock arrival at that
+register at the file's corner. The early arrival is the minimum latency and
+the late arrival the maximum, as the flow counts them. The latencies of both
+modes are the same and are given below, from ``make handoff`` on the layout
+of run 24.
+
+====== ========================= =========================
+Corner ``clk_io`` min/max (ps)   ``cfg_clk_io`` min/max (ps)
+====== ========================= =========================
+SS     258.9 / 300.8             88.7 / 104.9
+TT     198.9 / 233.9             66.9 / 78.9
+FF     165.5 / 194.3             54.6 / 64.2
+====== ========================= =========================
+
+The midpoint of each pair lies 5.5 to 9.6 ps above the mean in the
+``cgh_CORNER.arrival.tcl`` file of the same corner (for ``clk`` at SS, 279.8
+against 272.4 ps). The arrival files are written without a driving cell, as
+the Liberty models are, while the constraints drive the clock pins through
+the driving cell of every input, so a level above that times the Liberty
+model adds its own clock path to the arrival file's mean, and a session on
+the netlist and SPEF uses the constraints as they stand.
+
+The flow's check of an output removes the clock path that the launching
+register shares with the reference register (clock reconvergence
+pessimism, 3.1 to 25.2 ps here). A virtual clock shares no path, so each
+output whose worst path carries such a credit has its own delay in a last
+section of the file: the maximum delay less the credit and the minimum
+delay plus it. The chip sees no such credit between its own registers and
+the engine's, so an output's slack at the chip is lower by up to that
+amount than the engine's sign-off shows. Inputs carry no credit.
+
+``make check-handoff`` reads only the package (netlist, SPEF and these
+constraints) with the kit's standard-cell Liberty and the macros' models in a
+plain timing session, at each corner in both modes, and compares the setup
+and hold slack of every port at each of its register clocks, and the worst
+slack between registers of each pair of clocks, with the flow's own flat
+timing of the same layout under ``constraints/``. The limit is 1 ps. It also
+refuses a file that names a path, tool, helper or flow variable. Its negative
+cases are a copy of the SS functional file that sources the helper, and one
+whose ``clk_io`` has no latency (budgets counted from the clock pin), and both
+fail. The worst differences on the layout of run 24 (run 28) are below.
+
+====== ============== ==============
+Corner Functional     Shift
+====== ============== ==============
+SS     0.01 ps        0.01 ps
+TT     0.01 ps        0.01 ps
+FF     0.01 ps        0.01 ps
+====== ============== ==============
 
 5. Power
 ========

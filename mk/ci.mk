@@ -107,9 +107,10 @@ ci-clock:
 # Final netlist and hand-off views of the routed engine, and the checks of
 # the targets that sign-off does not measure
 ci-handoff:
-	$(CI_MAKE) fill views
+	$(CI_MAKE) fill views handoff
 	$(CI_MAKE) check-scan check-scan-negative check-pins check-pins-negative \
-	    check-vt check-vt-negative check-liberty check-liberty-negative
+	    check-vt check-vt-negative check-liberty check-liberty-negative \
+	    check-handoff check-handoff-negative
 
 # ----------------------------------------------------------------------------
 # Joint level

@@ -4,7 +4,7 @@
 SIGNOFF_CORES  ?= 10
 SIGNOFF_LEVELS := cgh cgh_pair
 SIGNOFF_DIR    := build/signoff
-SIGNOFF_CHECKS := check-xprop check-scan check-clock check-pins check-vt check-liberty \
+SIGNOFF_CHECKS := check-xprop check-scan check-clock check-pins check-vt check-liberty check-handoff \
                   equiv pair-equiv check-flat
 
 .PHONY: signoff signoff-layouts

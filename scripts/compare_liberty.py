@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ----------------------------------------------------------------------------
-# compare_liberty.py : model port slacks against the routed engine
+# compare_liberty.py : port slacks of a model against the routed engine
 # ----------------------------------------------------------------------------
 import argparse
 import pathlib
@@ -9,13 +9,16 @@ import sys
 CHECKS = ("setup", "hold")
 NO_CLOCK = "-"
 
-parser = argparse.ArgumentParser(description="Compares the port slacks of the flat engine and its model.")
-parser.add_argument("folder", type=pathlib.Path, help="folder with flat_MODE_CORNER.ports and model_MODE_CORNER.ports")
+parser = argparse.ArgumentParser(description="Compares the port slacks of the flat engine and of a model or package.")
+parser.add_argument("folder", type=pathlib.Path, help="folder with REFERENCE_MODE_CORNER.ports and CANDIDATE_MODE_CORNER.ports")
 parser.add_argument("corners", nargs="+")
 parser.add_argument("--mode", action="append", dest="modes",
                     help="constraint mode, compared at every corner; once for each mode (default: func)")
 parser.add_argument("--limit", type=float, default=10.0, help="largest difference allowed, ps")
 parser.add_argument("--rows", type=int, default=10, help="rows of worst differences and of misses shown")
+parser.add_argument("--sides", nargs=2, default=["flat", "model"], metavar=("REFERENCE", "CANDIDATE"),
+                    help="the two sides compared, the first listing the expected checks (default: flat model)")
+parser.add_argument("--title", default="LIBERTY", help="word of the verdict line (default: LIBERTY)")
 arguments = parser.parse_args()
 arguments.modes = arguments.modes or ["func"]
 
@@ -61,7 +64,8 @@ def row(name, clock, check, flat="-", model="-", difference="-", reason=""):
     return f"{text}  {reason}" if reason else text
 
 
-HEADER = row("port", "clock", "check", "flat", "model", "difference")
+REFERENCE, CANDIDATE = arguments.sides
+HEADER = row("port", "clock", "check", REFERENCE, CANDIDATE, "difference")
 UNTIMED = ({check: None for check in CHECKS}, [])
 
 # ----------------------------------------------------------------------------
@@ -75,17 +79,17 @@ UNTIMED = ({check: None for check in CHECKS}, [])
 failed = []
 for mode in arguments.modes:
     for corner in arguments.corners:
-        flat = read_ports(arguments.folder / f"flat_{mode}_{corner}.ports")
-        model = read_ports(arguments.folder / f"model_{mode}_{corner}.ports")
+        flat = read_ports(arguments.folder / f"{REFERENCE}_{mode}_{corner}.ports")
+        model = read_ports(arguments.folder / f"{CANDIDATE}_{mode}_{corner}.ports")
         compared = []
         misses = []
         untimed = 0
         for name in sorted(set(flat) | set(model)):
             if name not in model:
-                misses.append(row(name, NO_CLOCK, "-", reason="missing from the model"))
+                misses.append(row(name, NO_CLOCK, "-", reason=f"missing from the {CANDIDATE} side"))
                 continue
             if name not in flat:
-                misses.append(row(name, NO_CLOCK, "-", reason="missing from the flat engine"))
+                misses.append(row(name, NO_CLOCK, "-", reason=f"missing from the {REFERENCE} side"))
                 continue
             clocks = sorted((set(flat[name]) | set(model[name])) - {NO_CLOCK}) or [NO_CLOCK]
             for clock in clocks:
@@ -115,7 +119,7 @@ for mode in arguments.modes:
         table.write_text("\n".join([HEADER] + [row(*entry[1:]) for entry in compared] + misses) + "\n")
 
         label = f"{mode} {corner}"
-        print(f"Mode {mode}, corner {corner}: worst differences, model slack less flat slack, ps")
+        print(f"Mode {mode}, corner {corner}: worst differences, {CANDIDATE} slack less {REFERENCE} slack, ps")
         print(f"  {HEADER}")
         for entry in compared[:arguments.rows]:
             print(f"  {row(*entry[1:])}")
@@ -136,6 +140,6 @@ for mode in arguments.modes:
 
 every = [f"{mode} {corner}" for mode in arguments.modes for corner in arguments.corners]
 if failed:
-    print(f"LIBERTY FAIL at {', '.join(failed)} (limit {arguments.limit:g} ps)")
+    print(f"{arguments.title} FAIL at {', '.join(failed)} (limit {arguments.limit:g} ps)")
     sys.exit(1)
-print(f"LIBERTY PASS at {', '.join(every)} (limit {arguments.limit:g} ps)")
+print(f"{arguments.title} PASS at {', '.join(every)} (limit {arguments.limit:g} ps)")
