@@ -261,7 +261,25 @@ on the engine's 124,802 cells; they are too slow for CI and run only in
 ``make signoff``. The scan shift simulation
 has zero delays and checks the shift path only, not capture. Equivalence is
 proved in functional mode only (``scan_en`` held at 0), with glitches and
-clock crossings unchecked. The Liberty check compares each arc at one slew
+clock crossings unchecked.
+
+Sign-off's register correspondence of the synthesized netlist against the
+RTL (its ``rtl`` check) proves 36,717 of the 36,764 registers' next states
+and leaves 47 of its 114,044 compare points, high product bits of the
+column pipelines' twiddle multipliers (for example
+``u_corner_turn.u_col_fft_l0.g_stage[1].g_twiddle.u_twiddle.high_ir[10]``
+and ``high_rr[9]``), to 64 random runs of 20,000 cycles, which found no
+difference (run 24). Those bits are not proved register by register. Three
+other checks reach them, each in run 24 and in full. The project's own
+equivalence proof of the filled netlist against the RTL (``make equiv``)
+compares every output and macro pin, 456 and 3,296, over all cycles and left
+no point open, so a wrong high bit that reached an output or a stripe-buffer
+write would have failed it. Sign-off's ``equiv`` check proves every
+register of the final netlist equal to the synthesized one. The testbench's
+eight runs compare every hologram word against the model on the RTL, and in
+``make signoff`` on the synthesized and final netlists from four starts
+each. A difference in those bits that never reaches an output or a macro pin
+would pass all three. The Liberty check compares each arc at one slew
 and the hand-off loads only. Flat timing uses the flow's own extraction, one
 rule set for SS and FF and no crosstalk.
 At ``LANES = 1`` the RTL elaborates and the unit benches of the front end and
