@@ -21,11 +21,11 @@ The first tree missed every clock limit. The tree builder reported a skew of
 122 ps, latencies of 290 to 412 ps and a slew of 227 ps at a register, and
 hold repair then added 42,000 buffers without meeting hold at FF.
 
-::
-
-    [INFO CTS-0901]  Latency 289.8 - 411.7 ps, skew 121.9 ps, largest slew at a register 227.0 ps, wire 67347 um
-    [INFO RSZ-0032] Inserted 18449 hold buffers.
-    [WARNING RSZ-9492] Making room for hold cells moved others: the worst setup slack went from 11.523 to -8.787.
+The clock tree stage reported an insertion of 289.8 to 411.7 ps, a skew of
+121.9 ps, a largest register slew of 227.0 ps and 67,347 um of clock wire,
+and 18,449 hold buffers. Making room for them moved other cells and took the
+worst setup slack from +11.523 to -8.787 ps. The tools' own lines are kept
+in tools/log_excerpts.rst.
 
 The leaf nets with the worst slew all had their driver at the edge of a unit
 region, up to 77 um from the registers that it drives (``clknet_leaf_65_clk``
@@ -63,15 +63,15 @@ Hold WNS at FF (ps)             -22.7        +10.0
 
 With the fences kept, the hold slack is the one after the first round of
 hold repair and the setup slack the one after the second. Both rounds ended
-with RSZ-0064 (hold not repaired within margin), and the last setup repair
-with RSZ-0062. With the fences gone, both are the final slacks of the stage.
+with hold not repaired within its margin, and the last setup repair ended
+with setup violations left. With the fences gone, both are the final slacks
+of the stage.
 
-The tree that now stands gives these lines in ``build/cgh/cts/cts.log``:
-
-::
-
-    [INFO CTS-0901]  Latency 300.8 - 322.8 ps, skew 21.9 ps, largest slew at a register 32.6 ps, wire 49485 um
-    [INFO CTS-0901]  Latency 102.2 - 111.5 ps, skew 9.3 ps, largest slew at a register 31.8 ps, wire 251 um
+The tree that now stands is logged in ``build/cgh/cts/cts.log``. The
+``clk`` tree has an insertion of 300.8 to 322.8 ps, a skew of 21.9 ps, a
+largest register slew of 32.6 ps and 49,485 um of wire. The ``cfg_clk`` tree
+has an insertion of 102.2 to 111.5 ps, a skew of 9.3 ps, a largest register
+slew of 31.8 ps and 251 um of wire.
 
 5. Not Checked
 ==============

@@ -51,8 +51,9 @@ flops' extremes at SS. These lines are from ``build/cgh/route/clock_check.log``:
 3. Routing and Timing
 =====================
 
-The global route ended without overflow (``GRT-0096`` total congestion 0),
-and detailed routing without a marker after repair on the extracted routes.
+The global route ended without overflow (a total congestion of 0), and
+detailed routing without a marker after repair on the extracted routes.
+The tools' own lines are kept in tools/log_excerpts.rst.
 The route gives the figures below, from ``build/cgh/route/route.rpt`` and
 ``slack.rpt``.
 

@@ -23,8 +23,12 @@ FF after extraction and left overflow in the global route.
 ::
 
     ff       hold           -5.1          -29.0         15
-    [INFO GRT-9010] 13 gcell edges exceed the adjusted capacity by 14 tracks; all have free tracks.
-    [INFO GRT-9011] Tightest area (322.6, 13.7) (324.9, 16.0) um: 107% of what detailed routing can fill; 0.1% of the die is above 100%.
+
+The global router found 13 gcell edges over the adjusted capacity by 14
+tracks in all, every one of them with free tracks. The tightest area, from
+(322.6, 13.7) to (324.9, 16.0) um, stood at 107% of what detailed routing
+can fill, and 0.1% of the die was above 100%. The tools' own lines are kept
+in tools/log_excerpts.rst.
 
 All 15 hold misses end at stripe macro inputs. Each macro clock pin then hung
 on a copy of its nearest leaf buffer, fed at the leaf level, and the heavy pin

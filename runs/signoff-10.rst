@@ -49,18 +49,12 @@ negative cases:
 
 The lock comparison has nothing to compare in a clone that stands alone. It
 passed in the release runs 20 and 21 on the same design files and at the
-start of this session in the working checkout. The equivalence check's log
-shows the proof and its negative case:
-
-::
-
-    eqcheck fill: EQUIVALENT (exit 0)
-      outputs compared       456
-      macro pins compared    3296
-    swap_pins: AO332x1_ASAP7_75t_L \u_registers._347_ before cfg_ack: A1 and B2 swapped
-    eqcheck fill_swapped: NOT-EQUIVALENT (exit 1)
-      why                    the designs differ at cfg_ack in frame 8
-    equiv-negative: the swapped gate before cfg_ack fails the proof, as it must
+start of this session in the working checkout. The proof of the filled
+netlist against the RTL passed, with 456 outputs and 3,296 macro pins
+compared. With pins A1 and B2 of the AO332x1_ASAP7_75t_L
+``\u_registers._347_`` before ``cfg_ack`` swapped, the proof failed at
+``cfg_ack``, in the eighth cycle of the proof, as it must. The tools' own lines are
+kept in tools/log_excerpts.rst.
 
 3. Layouts and Figures
 ======================

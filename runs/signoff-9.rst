@@ -100,26 +100,18 @@ The step that failed is the negative case of ``equiv``. The proof itself
 found the filled netlist equal to the RTL (456 outputs and 3,296 macro pins
 compared, no point left open, 59 s). The negative case builds a copy of the
 netlist with two pins of the gate before ``cfg_ack``'s register swapped, and
-it stopped before the proof:
-
-::
-
-    eqcheck fill: EQUIVALENT (exit 0)
-    swap_pins: build/cgh/eqcheck/inputs/fill.v: A1 and B1 of \u_registers._347_ share a net
+it stopped before the proof, because pins A1 and B1 of
+``\u_registers._347_`` in the filled netlist share a net. The tools' own
+lines are kept in tools/log_excerpts.rst.
 
 Synthesis maps that gate to an AO332x1 with one net on A1 and B1, so swapping
 those two pins changes nothing. CI runs ``make equiv`` without its negative
 case, and this layout's netlist had not met the negative case before. The
 script now takes the first A and B pins on different nets (commit
 ``624aa61``). On the same clone and layout, ``make equiv-negative`` then
-swapped A1 and B2 and the proof failed, as it must:
-
-::
-
-    swap_pins: AO332x1_ASAP7_75t_L \u_registers._347_ before cfg_ack: A1 and B2 swapped
-    eqcheck fill_swapped: NOT-EQUIVALENT (exit 1)
-      why                    the designs differ at cfg_ack in frame 8
-    equiv-negative: the swapped gate before cfg_ack fails the proof, as it must
+swapped A1 and B2 of the AO332x1_ASAP7_75t_L ``\u_registers._347_``
+before ``cfg_ack``, and the proof of the swapped netlist failed at
+``cfg_ack``, in the eighth cycle of the proof, as it must.
 
 ``make signoff`` has not been run again on a commit with that change, so
 the project's rule for sign-off (one such run with SIGNOFF PASS at every
