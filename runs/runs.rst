@@ -57,6 +57,7 @@ Run   Record                      Stage        WNS (ps)  TNS (ps) Hold     Overf
 25    ``signoff-10.rst``          sign-off     +35.4     0        +26.5    --         0     165                  1,607 + 2 engines
 26    ``signoff-10.rst``          DRC draw     --        --       --       --         0     165                  1,607 + 2 engines
 27    ``signoff-10.rst``          DRC draw     --        --       --       --         0     165                  1,607 + 2 engines
+28    ``handoff-1.rst``           hand-off     --        --       --       --         --    21,886               124,802 + 869,160 fillers
 ===== =========================== ============ ========= ======== ======== ========== ===== ==================== ==================
 
 The synthesis slack is the synthesis tool's estimate with ideal clocks and
@@ -98,4 +99,6 @@ same layouts as runs 16 and 18) and ran both whole sign-off runs and the
 project's checks. Runs 24 and 25 are the same ``make signoff`` at ``0683971``,
 whose only change to the build and checks is the equivalence check's
 negative case, and every step passed there. Runs 26 and 27 are two more draws of the pair's
-DRC windows on run 25's GDS (``--only drc`` with seeds 2 and 3).
+DRC windows on run 25's GDS (``--only drc`` with seeds 2 and 3). Run 28 is
+``make handoff`` of release 1.0.1 in a fresh clone, whose netlist and filled
+DEF equal run 24's, and the check of its standalone constraints.
