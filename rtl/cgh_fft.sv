@@ -251,6 +251,7 @@ module cgh_fft #(
     ) u_delay_bf2i (
       .clk      (clk),
       .en       (en),
+      .phase    (link_pos[m][1:0]),
       .data_in  (half_write),
       .data_out (half_read)
     );
@@ -286,6 +287,7 @@ module cgh_fft #(
     ) u_delay_bf2ii (
       .clk      (clk),
       .en       (en),
+      .phase    (half_pos[1:0]),
       .data_in  (quarter_write),
       .data_out (quarter_read)
     );
