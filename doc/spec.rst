@@ -285,13 +285,43 @@ Delay                        Samples  Width   Held in
 ============================ ======== ======= ==============================
 Stage 0, BF2I                512      16 bits ``fakeregfile_128x64``, 4 a word
 Stage 0, BF2II               256      16 bits ``fakeregfile_64x64``, 4 a word
-Stages 1 to 4                128 to 1 20 bits flip-flop shift registers
+Stages 1 to 3                128 to 8 20 bits flip-flop words, 4 a word
+Stages 3 and 4               4 to 1   20 bits flip-flop shift registers
 ============================ ======== ======= ==============================
 
 The memory part of a memory delay is shortened by the latency of its gather,
 read and scatter registers, so every delay is exact in enabled cycles. The
 twiddle multipliers are pipelined so that no register stage holds more than
 one 10 x 10 partial-product reduction.
+
+A flip-flop word delay of N samples moves most of its samples only once in
+four enabled cycles. Its phase is bits [1:0] of the position of the butterfly
+that writes it, which is 0 at the first sample of a block. The registers of
+such a delay are listed below.
+
+================== ======= ============================================
+Register           Samples Written in enabled cycles of
+================== ======= ============================================
+Gather 0 to 2      1 each  phase 0, 1 and 2, the input sample
+Words 0 to N/4-2   4 each  phase 3, the gathered group or the word before
+Last word          3       phase 3, samples 1 to 3 of the word before
+Output             1       every phase, the sample due in the next cycle
+================== ======= ============================================
+
+The output register takes sample p + 1 of the last word in phase p (p = 0 to
+2), and sample 0 of the word before it in phase 3. The 4:1 selection therefore
+lies before the register, and the delay output that feeds the butterfly adders
+comes straight from a flip-flop. Each word delay holds N + 3 samples.
+
+A word delay is exact in enabled cycles for every block that starts at
+position 0, as long as the position advances by one in every enabled cycle. A
+restart at a position whose low two bits are not 3 shifts the next N outputs
+of the delay, so samples of the block cut short may come out wrong. Under the
+stream rules these samples are idle data, because a row pipeline restarts away
+from a position wrap only after a gap of at least L, and a column pipeline
+restarts only at a block boundary, apart from its first restart after reset.
+Such samples can reach the field memory only in the last row of a discarded
+subframe (section 5.1).
 
 The row pipelines run in every cycle. The column pipelines, the stripe buffer
 reads and the threshold advance together under one enable, through their
