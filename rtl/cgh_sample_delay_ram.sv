@@ -19,7 +19,7 @@ module cgh_sample_delay_ram #(
 
   logic [1:0]  phase;
   logic        read_fresh;
-  logic [63:0] gather;
+  logic [15:0] gather [4];
   logic [63:0] captured;
   logic [63:0] scatter;
 
@@ -55,13 +55,17 @@ module cgh_sample_delay_ram #(
   // ----------------------------------------------------------------------------
   // Gather
   // ----------------------------------------------------------------------------
-  always_ff @(posedge clk) begin
-    if (en) begin
-      gather <= {data_in, gather[63:16]};
+  // Slot p takes the sample of phase p, so the word is complete for the write
+  // in phase 0 with its oldest sample in bits [15:0], as the scatter expects.
+  for (genvar slot = 0; slot < 4; slot++) begin : g_gather
+    always_ff @(posedge clk) begin
+      if (en && phase == 2'(slot)) begin
+        gather[slot] <= data_in;
+      end
     end
   end
 
-  assign write_data = gather;
+  assign write_data = {gather[3], gather[2], gather[1], gather[0]};
 
   // ----------------------------------------------------------------------------
   // Capture and scatter
