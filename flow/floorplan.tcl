@@ -41,6 +41,14 @@ set core_width    [expr {$site_width * round($core_height * $aspect_ratio / $sit
 set core_width    [expr {round(1000 * ($abutment_grid * ceil(($core_width + 2 * $core_margin) / $abutment_grid) - 2 * $core_margin)) / 1000.0}]
 set die_width     [expr {$core_width + 2 * $core_margin}]
 set die_height    [expr {$core_height + 2 * $core_margin}]
+set derived_die   [list $die_width $die_height]
+
+# Frozen outline
+if {[llength $frozen_die]} {
+    lassign $frozen_die die_width die_height
+    set core_width  [expr {$die_width - 2 * $core_margin}]
+    set core_height [expr {$die_height - 2 * $core_margin}]
+}
 
 initialize_floorplan -site $site_name \
     -die_area  [list 0 0 $die_width $die_height] \
@@ -55,8 +63,10 @@ puts $outline [format "%-34s %10.2f" "growth factor" $growth_factor]
 puts $outline [format "%-34s %10.1f" "expected placed cells (um2)" $expected_area]
 puts $outline [format "%-34s %10.1f" "macros (um2)" $macro_area]
 puts $outline [format "%-34s %10.2f" "utilization" $utilization]
+puts $outline [format "%-34s %10.3f x %.3f" "derived die (um)" {*}$derived_die]
 puts $outline [format "%-34s %10.3f x %.3f" "core (um)" $core_width $core_height]
 puts $outline [format "%-34s %10.3f x %.3f" "die (um)" $die_width $die_height]
+puts $outline [format "%-34s %10.3f" "expected utilization" [expr {($expected_area + $macro_area) / ($core_width * $core_height)}]]
 close $outline
 
 # Marks along x, in um from the die origin

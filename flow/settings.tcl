@@ -36,6 +36,9 @@ set core_margin      1.08
 # The die width is a whole number of this grid, so that a copy abutted on
 # the east keeps the sites and the M1 to M7 tracks of the one to its west
 set abutment_grid    1.728
+# Outline frozen at RTL freeze, which later releases keep so that the chip
+# takes them in place. The derivation above is still reported against it.
+set frozen_die       {368.064 204.660}
 
 # ----------------------------------------------------------------------------
 # Floorplan: regions, west to east
