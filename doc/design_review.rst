@@ -96,3 +96,36 @@ R-5   After ``rst_n`` alone the core ran     serious  The register block resends
                                                       each reset and its length are specified
                                                       (spec 7)
 ===== ====================================== ======== ========================================= ====================================
+
+3. Power Change of Release 1.1
+==============================
+
+The power change of release 1.1 was reviewed the same way before its RTL,
+from the specification and the proposed change alone. The proposal had two
+parts: delay lines of stages 1 to 4 that move words of four samples (A), and
+the two-port macros' clocks gated by their accesses (B). Only A was built.
+Stalls at every phase, a stall in phase 3, the first block after reset, the
+page overwrite guard, a reset in mid-pass, scan shift and the gate enable
+timing of B were worked through and held, apart from the findings below.
+
+===== ====================================== ======== ========================================= ====================================
+Item  Failing case                           Severity Fix                                       Covered by
+===== ====================================== ======== ========================================= ====================================
+P-1   A 4:1 selection by phase between the   serious  The selection feeds a 20-bit output       Routed setup of run 29 at SS, and
+      word chain and the butterfly adders             register that takes the sample due in     the unit bench of the delay
+      lies on the worst setup loop (about             the next enabled cycle, so ``data_out``   (``tests/unit/delay``)
+      +40 ps at SS) and costs 59 to 80 ps             comes straight from a flop (spec 5.3)
+P-2   A restart of the block position from   minor    The specification claims exactness only   Unit bench of the delay: early
+      phase 2 after 14 samples: the word              for blocks that begin at position 0 with  restarts from phases 1 to 3, each
+      delay of 8 repeats three samples and            a running position. The cut block's tail  sample from the restart on exact
+      drops three, unlike a shift register            is idle data under the stream rules
+P-3   B: the clock script takes a macro      serious  Not built. B needs a strong gate cell     None, B is not in this release
+      pin off the tree only on the clock              kept as placed, the script tracing the
+      root's net, so gated macro pins stay            macro pin through its gate, and hold
+      on leaves, 70 ps after their drivers            repaired again in both modes
+      at FF, and ICGx1's slew (202 ps at TT)
+      fails the clock slew check
+P-4   B: a clock-gate cell in the RTL has    minor    Not built. A wrapper with a model in      None, B is not in this release
+      no model in the unit benches' file              the listed files
+      lists, so they no longer build
+===== ====================================== ======== ========================================= ====================================

@@ -88,3 +88,18 @@ reason = "scan flops replace the flops after the floorplan and are stitched afte
 # ----------------------------------------------------------------------------
 # The limits give each macro's power. The grid is fed over its M7 block pins,
 # since the chip's M8 and M9 grid lands on every one, so no sources are listed.
+
+# ----------------------------------------------------------------------------
+# Power goals of release 1.1
+# ----------------------------------------------------------------------------
+# 15% below release 1.0's 262.6 mW at TT on the workload run (run 24)
+[[goal]]
+figure = "power_mw"
+max    = 223
+
+# Standard cells alone at 90% of release 1.0's 134.7 mW (262.6 less 127.9 of
+# macros, run 24), so that the release does not rest on the macros' models
+[[goal]]
+figure = "cell_power_mw"
+value  = "power_mw - macro_power_mw"
+max    = 121
