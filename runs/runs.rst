@@ -58,6 +58,9 @@ Run   Record                      Stage        WNS (ps)  TNS (ps) Hold     Overf
 26    ``signoff-10.rst``          DRC draw     --        --       --       --         0     165                  1,607 + 2 engines
 27    ``signoff-10.rst``          DRC draw     --        --       --       --         0     165                  1,607 + 2 engines
 28    ``handoff-1.rst``           hand-off     --        --       --       --         --    21,886               124,802 + 869,160 fillers
+29    ``rtl-3.rst``               fill, GDS    +26.7     0        +8.7     0          0     23,600               134,883 + 809,617 fillers
+29    ``signoff-11.rst``          sign-off     +30.7     0        +7.5     --         0     23,600               134,883 + 809,617 fillers
+30    ``signoff-11.rst``          sign-off     +9.4      0        +25.7    --         0     165                  1,607 + 2 engines
 ===== =========================== ============ ========= ======== ======== ========== ===== ==================== ==================
 
 The synthesis slack is the synthesis tool's estimate with ideal clocks and
@@ -101,4 +104,8 @@ whose only change to the build and checks is the equivalence check's
 negative case, and every step passed there. Runs 26 and 27 are two more draws of the pair's
 DRC windows on run 25's GDS (``--only drc`` with seeds 2 and 3). Run 28 is
 ``make handoff`` of release 1.0.1 in a fresh clone, whose netlist and filled
-DEF equal run 24's, and the check of its standalone constraints.
+DEF equal run 24's, and the check of its standalone constraints. Runs 29
+and 30 are ``make signoff`` of the release 1.1 candidate at ``bebfe0c``,
+with the word delay lines of ``rtl-3.rst`` in the frozen outline. The
+engine missed only its power goal (224.2 mW against 223 mW) and the pair
+only its ``levels`` check, which reads that verdict.
