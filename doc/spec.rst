@@ -557,13 +557,14 @@ macro.
 9.1 Power Grid
 --------------
 
-The engine takes 263.8 mW at the workload (run 10), 377 mA on each rail at
-0.7 V, and its share of the drop is 1%, or 7.0 mV from the M7 pins to any
-supply pin. The sign-off's drop adds the figures above to each macro's Liberty
-power at the workload (7.9 mW for a two-port macro, 4.0 mW for a 256x256), so
-it counts 8.9 and 7.0 mW, against 1.0 and 3.0 mW by the figures alone. The
-grid is sized for the larger currents below, so it meets the share by either
-count.
+The engine takes 224.2 mW at the workload (run 29, 263.8 mW in run 10 before
+the word delay lines), 320 mA on each rail at 0.7 V, and its share of the drop
+is 1%, or 7.0 mV from the M7 pins to any supply pin. The sign-off's drop adds
+the figures above to each macro's Liberty power at the workload (7.9 mW for a
+two-port macro, 4.0 mW for a 256x256), so it counts 8.9 and 7.0 mW, against 1.0
+and 3.0 mW by the figures alone. The grid was sized for release 1.0's currents,
+136 mW and 194 mA for the standard cells, so it meets the share by either
+count, and release 1.1 keeps it as it was.
 
 ==================== ============ ============= ================================
 Load                 Power (mW)   Current (mA)  Supply pins
@@ -571,7 +572,7 @@ Load                 Power (mW)   Current (mA)  Supply pins
 Two-port macro       8.9          12.8          M4 rails, 0.096 um, 1.536 um
                                                 pitch a net, 8.26 um long
 256x256 macro        7.0          10.1          M4 rails across 33.25 um
-Standard cells       136          194           M1 rails, 0.018 um
+Standard cells       96           138           M1 rails, 0.018 um
 ==================== ============ ============= ================================
 
 The drop analysis takes a macro's current at its centre on every supply rail,
@@ -600,6 +601,8 @@ The sign-off's drop on run 12's layout (run 13) was 0.73% on VDD and 0.72%
 on VSS, 5.1 mV at a clock buffer on each, with 3.2 and 4.5 mV at the worst
 two-port macro and 2.0 mV at the 256x256 macros. On run 16's layout (run
 17) it is 0.77% on VDD and 0.75% on VSS, 5.4 and 5.3 mV at clock buffers.
+With the word delay lines (run 29) it is 0.61% on VDD and 0.66% on VSS, 4.3
+mV at a twiddle register and 4.6 mV at a clock buffer.
 
 Full scan replaces every flip-flop. Sixteen chains serve ``clk`` and one serves
 ``cfg_clk``. Clock gates are ASAP7 ICG cells with their test enable on
@@ -658,13 +661,13 @@ are given the resistance of the extraction rules (8.4 and 8.9 mOhm a square)
 in the layout's own analysis, while the sign-off's drop takes the kit's 0.4
 Ohm a square.
 
-The drop analysis takes each copy's current (263.8 mW, 377 mA a rail) at its
-centre line, on every M7 pin, so the M7 pin from that line to the nearest M8
-strap of its net carries a pin's whole share (about 11 mA at 0.74 Ohm a
-micron). With M8 pairs at 10.8 um, 3.4 um from the line, this gave 24.2 mV
-(3.45%) on VSS. One M8 pair now straddles the centre line, 1.3 um each side,
-the pairs repeat at 5.4 um so that each M7 pin has twice the vias, and twice
-the M9 straps shorten the M8 runs to them.
+The drop analysis takes each copy's current (263.8 mW, 377 mA a rail, in
+release 1.0) at its centre line, on every M7 pin, so the M7 pin from that line
+to the nearest M8 strap of its net carries a pin's whole share (about 11 mA at
+0.74 Ohm a micron). With M8 pairs at 10.8 um, 3.4 um from the line, this gave
+24.2 mV (3.45%) on VSS. One M8 pair now straddles the centre line, 1.3 um each
+side, the pairs repeat at 5.4 um so that each M7 pin has twice the vias, and
+twice the M9 straps shorten the M8 runs to them.
 
 The pair has no registers of its own, and the engines' Liberty models hide
 theirs, so its ports are timed against virtual clocks ``clk`` and ``cfg_clk``
@@ -673,15 +676,16 @@ the engine's mean insertion from its clock pin. This is the reading of the
 pair's port budgets that the plan intends: each budget is the time outside
 the pair, counted from the clock edge at the registers that the port
 reaches. The layout measures both parts at each corner and writes them for
-the constraints; run 18 gave the arrivals below.
+the constraints; run 30 gave the arrivals below (393.4 ps for ``clk`` at SS
+in run 18, on release 1.0's engine).
 
 ====== ============ ============ ============ ============
 Corner ``clk`` (ps) branch (ps)  ``cfg_clk``  branch (ps)
                                  (ps)
 ====== ============ ============ ============ ============
-SS     393.4        121.0        209.0        121.8
-TT     303.8        94.8         161.2        95.3
-FF     252.6        79.3         133.6        79.7
+SS     364.5        109.5        196.8        113.5
+TT     278.7        84.1         150.6        87.5
+FF     230.7        69.6         124.8        72.8
 ====== ============ ============ ============ ============
 
 The pair's own trees are the clocks ``clk_pair`` and ``cfg_clk_pair`` on the

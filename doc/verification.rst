@@ -101,8 +101,8 @@ Check                          What passes                                  Seen
                                xorshift values worked by hand
 ``make check-cases``           the committed holograms equal a fresh run    (compares files)
                                of the model
-``make check-units``           unit benches of the transform, the front     a corrupted expected word in each
-                               end and the corner turn
+``make check-units``           unit benches of the transform, the sample    a corrupted expected word in each, a
+                               delay, the front end and the corner turn     sample delay one stage short
 ``make check-xprop``           no control output unknown after reset, in    ``make check-xprop-negative``
                                four-state simulation                        (no reset)
 ``make check-floorplan``       utilization, aspect, frozen outline,         ``make check-floorplan-negative``
@@ -123,6 +123,10 @@ Check                          What passes                                  Seen
                                Liberty models within 10 ps of the routed    setup arc of a functional model and
                                engine's, at SS, TT and FF in both modes     one hold arc of a shift model, each
                                                                             moved by 20 ps)
+``make check-handoff``         the package's own constraints read alone,    ``make check-handoff-negative`` (a
+                               and every port's slack within 1 ps of the    file that sources the helper, budgets
+                               flow's flat timing at SS, TT and FF in both  counted from the clock pin)
+                               modes
 ``make pair-equiv``            the pair's last layout netlist equals its    ``make pair-equiv-negative`` (two
                                RTL, with the engine as a black box          bits, and the copies of one input,
                                                                             crossed)
@@ -132,27 +136,29 @@ Check                          What passes                                  Seen
                                                                             against the wrong COLOR)
 ============================== ============================================ ======================================
 
-The figures of these checks on the layouts of runs 16 and 18 are given below.
-The ``make signoff`` of runs 24 and 25 gave the same figures on equal
-layouts, and every check and its negative case passed there. In runs 22 and
-23, ``equiv-negative`` had stopped before its proof, because the swap then
-took A1 and B1, which synthesis had tied to one net. The swap of the table
-takes the first A and B pins on different nets.
+The figures of these checks on the layouts of runs 29 and 30, the release
+1.1 candidate, are given below, from its ``make signoff``, where every check
+and its negative case passed. Release 1.0's figures, on the layouts of runs
+16 and 18, are in ``runs/signoff-10.rst``, and its ``make signoff`` of runs
+24 and 25 passed every check as well.
 
 ======================= ================================================================
 Check                   Result
 ======================= ================================================================
 ``check-scan``          17 chains, 128 bits each
-``check-clock``         insertion 324.1 ps, skew 35.4 ps, stream skew 4.3 ps at SS
+``check-clock``         insertion 306.2 ps, skew 35.7 ps, stream skew 3.8 ps at SS
 ``check-pins``          51 pairs match, 849 pins agree between LEF and DEF
-``check-vt``            SLVT 6.44% of 124,802 cells
-``check-liberty``       worst difference 0.53 ps (SS), 0.36 ps (TT), 0.34 ps (FF) in
-                        the functional mode, 0.66, 0.45 and 0.35 ps in the shift mode
+``check-vt``            SLVT 6.84% of 134,883 cells
+``check-liberty``       worst difference 0.55 ps (SS), 0.36 ps (TT), 0.34 ps (FF) in
+                        the functional mode, 0.57, 0.36 and 0.34 ps in the shift mode
+``check-handoff``       worst difference 0.01 ps at every corner in both modes
 ``equiv``               the filled netlist equals the RTL (``scan_en`` at 0)
-``pair-equiv``          equivalent, 895 outputs and 748 engine pins compared
-``check-flat``          worst setup +26.8 ps at SS, hold +9.4 ps at FF; joint setup
-                        +328.4 ps at SS, joint hold +59.7 ps at FF, joint skew 6.3 ps
+``pair-equiv``          the pair's netlist equals its RTL
+``check-flat``          worst setup +9.7 ps at SS, hold +9.1 ps at FF; joint setup
+                        +335.3 ps at SS, joint hold +69.9 ps at FF, joint skew 3.2 ps
                         at SS and 4.9 ps at FF
+``check-units``         the FFT, sample delay, front-end and corner-turn benches
+                        (in CI)
 ======================= ================================================================
 
 4. Joint Level Bench
@@ -264,13 +270,13 @@ proved in functional mode only (``scan_en`` held at 0), with glitches and
 clock crossings unchecked.
 
 Sign-off's register correspondence of the synthesized netlist against the
-RTL (its ``rtl`` check) proves 36,717 of the 36,764 registers' next states
-and leaves 47 of its 114,044 compare points, high product bits of the
-column pipelines' twiddle multipliers (for example
-``u_corner_turn.u_col_fft_l0.g_stage[1].g_twiddle.u_twiddle.high_ir[10]``
-and ``high_rr[9]``), to 64 random runs of 20,000 cycles, which found no
-difference (run 24). Those bits are not proved register by register. Three
-other checks reach them, each in run 24 and in full. The project's own
+RTL (its ``rtl`` check) leaves 53 of its 117,644 compare points (run 29,
+47 of 114,044 in run 24), high product bits of the column pipelines' twiddle
+multipliers (for example
+``u_corner_turn.u_col_fft_l0.g_stage[1].g_twiddle.u_twiddle.high_ri[9]`` and
+``high_rr[10]``), to 64 random runs of 20,000 cycles, which found no
+difference. Those bits are not proved register by register. Three other
+checks reach them, each in runs 24 and 29 and in full. The project's own
 equivalence proof of the filled netlist against the RTL (``make equiv``)
 compares every output and macro pin, 456 and 3,296, over all cycles and left
 no point open, so a wrong high bit that reached an output or a stripe-buffer
