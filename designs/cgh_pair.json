@@ -7,6 +7,7 @@
     "rtl/cgh_column_control.sv",
     "rtl/cgh_fft_track.sv",
     "rtl/cgh_fft_butterfly.sv",
+    "rtl/cgh_clock_gate.sv",
     "rtl/cgh_regfile_64x64.sv",
     "rtl/cgh_sample_delay_ram.sv",
     "rtl/cgh_fft_delay_256.sv",

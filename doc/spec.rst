@@ -294,6 +294,16 @@ read and scatter registers, so every delay is exact in enabled cycles. The
 twiddle multipliers are pipelined so that no register stage holds more than
 one 10 x 10 partial-product reduction.
 
+A memory delay writes one word in phase 0 and reads one in phase 1 of every
+four enabled cycles. The register file's ``wclk`` and ``rclk`` are each gated
+by the write and read enable of the delay (``cgh_clock_gate``), so a clock
+pin takes one edge in four enabled cycles and none in a stall. Read data is
+captured in the cycle after its read and is not used later, so the macro's
+output between reads does not matter. The gate is one kit ``ICGx8DC`` cell,
+because a weaker cell drives the 25 fF clock pin beyond the clock slew limit.
+Its test enable joins ``scan_en`` with every other clock gate, so in shift
+mode both pins take every edge.
+
 A flip-flop word delay of N samples moves most of its samples only once in
 four enabled cycles. Its phase is bits [1:0] of the position of the butterfly
 that writes it, which is 0 at the first sample of a block. The registers of

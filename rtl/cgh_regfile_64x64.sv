@@ -12,9 +12,32 @@ module cgh_regfile_64x64 (
   input  logic [63:0] write_mask
 );
 
+  logic read_clk;
+  logic write_clk;
+
+  // ----------------------------------------------------------------------------
+  // Clocks gated by access
+  // ----------------------------------------------------------------------------
+  // The macro's model charges its clock-pin energy at every edge, read or
+  // not, so each clock pin sees only the edges of its own accesses.
+  cgh_clock_gate u_read_gate (
+    .clk       (clk),
+    .enable    (read_enable),
+    .gated_clk (read_clk)
+  );
+
+  cgh_clock_gate u_write_gate (
+    .clk       (clk),
+    .enable    (write_enable),
+    .gated_clk (write_clk)
+  );
+
+  // ----------------------------------------------------------------------------
+  // Macro
+  // ----------------------------------------------------------------------------
   fakeregfile_64x64 u_macro (
-    .rclk      (clk),
-    .wclk      (clk),
+    .rclk      (read_clk),
+    .wclk      (write_clk),
     .raddr_in  (read_address),
     .waddr_in  (write_address),
     .ren_in    (read_enable),

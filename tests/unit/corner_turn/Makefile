@@ -10,12 +10,13 @@ CHECK := python3 $(CURDIR)/check_hologram.py
 RTL := $(addprefix $(ROOT)/rtl/, \
          cgh_tables_pkg.sv cgh_fft_track.sv cgh_fft_butterfly.sv cgh_fft_twiddle.sv \
          cgh_fft_delay_512.sv cgh_fft_delay_256.sv cgh_sample_delay.sv \
-         cgh_sample_delay_ram.sv cgh_regfile_128x64.sv cgh_regfile_64x64.sv \
+         cgh_sample_delay_ram.sv cgh_clock_gate.sv cgh_regfile_128x64.sv cgh_regfile_64x64.sv \
          cgh_fft.sv cgh_send_queue.sv cgh_field_writer.sv cgh_field_reader.sv \
          cgh_column_control.sv cgh_stripe_buffer.sv cgh_sram_256x256.sv \
          cgh_threshold.sv cgh_corner_turn.sv \
          macros/fakeram7_256x256.sv macros/fakeregfile_128x64.sv \
-         macros/fakeregfile_64x64.sv)
+         macros/fakeregfile_64x64.sv) \
+       $(ROOT)/tests/cells/ICGx8DC_ASAP7_75t_L.sv
 
 # ----------------------------------------------------------------------------
 # Scenarios

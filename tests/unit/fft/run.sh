@@ -27,6 +27,8 @@ sources=(
   "$rtl/cgh_fft_delay_256.sv"
   "$rtl/cgh_sample_delay.sv"
   "$rtl/cgh_sample_delay_ram.sv"
+  "$rtl/cgh_clock_gate.sv"
+  "$root/tests/cells/ICGx8DC_ASAP7_75t_L.sv"
   "$rtl/cgh_regfile_128x64.sv"
   "$rtl/cgh_regfile_64x64.sv"
   "$rtl/cgh_fft.sv"

@@ -23,7 +23,7 @@ for bench in $benches; do
       sources="$rtl/cgh_tables_pkg.sv $rtl/cgh_tap.sv $rtl/cgh_phase_randomizer.sv"
       ;;
     front_tb)
-      sources="$rtl/cgh_tables_pkg.sv $(ls $rtl/*.sv | grep -v cgh_tables_pkg) $rtl/macros/*.sv"
+      sources="$rtl/cgh_tables_pkg.sv $(ls $rtl/*.sv | grep -v cgh_tables_pkg) $rtl/macros/*.sv $root/tests/cells/*.sv"
       ;;
     config_tb)
       sources="$rtl/cgh_sync_bit.sv $rtl/cgh_reset_sync.sv $rtl/cgh_registers.sv $rtl/cgh_config_sync.sv"
