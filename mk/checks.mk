@@ -29,5 +29,6 @@ check-model:
 check-units:
 	bash tests/unit/fft/run.sh
 	bash tests/unit/delay/run.sh
+	bash tests/unit/gate/run.sh
 	bash tests/unit/front/run.sh
 	$(MAKE) --no-print-directory -C tests/unit/corner_turn all
