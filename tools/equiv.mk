@@ -67,9 +67,10 @@ $(EQUIV_STAGES)/$(EQCHECK_HINT_MARK): $(EQUIV_SYNTH)/inputs.sha256
 # ----------------------------------------------------------------------------
 # Reference
 # ----------------------------------------------------------------------------
+# The cells' libraries serve the kit cells that the RTL instantiates
 $(EQUIV_INPUTS)/ref.v: $(DESIGN_JSON) $(RTL_FILES) $(EQCHECK_FILES)
 	@mkdir -p $(@D)
-	$(call eqcheck_reference,$@,$(EQUIV_MACRO_LIBS),$(RTL_FILES)) > $(EQUIV_DIR)/ref.log 2>&1 \
+	$(call eqcheck_reference,$@,$(EQUIV_MACRO_LIBS) $(EQUIV_CELL_LIBS),$(RTL_FILES)) > $(EQUIV_DIR)/ref.log 2>&1 \
 	    || { tail -20 $(EQUIV_DIR)/ref.log; exit 1; }
 
 # ----------------------------------------------------------------------------

@@ -10,6 +10,7 @@ check-xprop check-xprop-negative: SHELL := /bin/bash
 $(XPROP_DIR)/files.f: $(DESIGN_JSON) FORCE
 	@mkdir -p $(@D)
 	@python3 -c 'import json; d = json.load(open("$(DESIGN_JSON)")); print("\n".join(d["files"] + [m["model"] for m in d["macros"]]))' > $@.new
+	@echo tests/cells/ICGx8DC_ASAP7_75t_L.sv >> $@.new
 	@echo tests/xprop/cgh_xprop_tb.sv >> $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
