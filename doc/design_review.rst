@@ -103,9 +103,10 @@ R-5   After ``rst_n`` alone the core ran     serious  The register block resends
 The power change of release 1.1 was reviewed the same way before its RTL,
 from the specification and the proposed change alone. The proposal had two
 parts: delay lines of stages 1 to 4 that move words of four samples (A), and
-the two-port macros' clocks gated by their accesses (B). Only A was built.
-Stalls at every phase, a stall in phase 3, the first block after reset, the
-page overwrite guard, a reset in mid-pass, scan shift and the gate enable
+the two-port macros' clocks gated by their accesses (B). A was built first
+and missed the power goal by 1.2 mW (run 29), and B was then built on top of
+it. Stalls at every phase, a stall in phase 3, the first block after reset,
+the page overwrite guard, a reset in mid-pass, scan shift and the gate enable
 timing of B were worked through and held, apart from the findings below.
 
 ===== ====================================== ======== ========================================= ====================================
@@ -119,13 +120,17 @@ P-2   A restart of the block position from   minor    The specification claims e
       phase 2 after 14 samples: the word              for blocks that begin at position 0 with  restarts from phases 1 to 3, each
       delay of 8 repeats three samples and            a running position. The cut block's tail  sample from the restart on exact
       drops three, unlike a shift register            is idle data under the stream rules
-P-3   B: the clock script takes a macro      serious  Not built. B needs a strong gate cell     None, B is not in this release
-      pin off the tree only on the clock              kept as placed, the script tracing the
-      root's net, so gated macro pins stay            macro pin through its gate, and hold
-      on leaves, 70 ps after their drivers            repaired again in both modes
-      at FF, and ICGx1's slew (202 ps at TT)
-      fails the clock slew check
-P-4   B: a clock-gate cell in the RTL has    minor    Not built. A wrapper with a model in      None, B is not in this release
-      no model in the unit benches' file              the listed files
-      lists, so they no longer build
+P-3   B: the clock script takes a macro      serious  Each two-port pin has its own kit         Clock check of the routed layout
+      pin off the tree only on the clock              ``ICGx8DC`` gate, 43.8 ps worst clock     (run 31) and routed hold at FF in
+      root's net, so gated macro pins stay            pin slew at TT in the first trial. The    both modes in the sign-off run
+      on leaves, 70 ps after their drivers            clock script takes such a gate off the    (run 32)
+      at FF, and ICGx1's slew (202 ps at TT)          tree with its pin and feeds it from one
+      fails the clock slew check                      level above the nearest leaf, in the
+                                                      place of the leaf copy. Hold is repaired
+                                                      again in both modes
+P-4   B: a clock-gate cell in the RTL has    minor    ``cgh_clock_gate`` wraps the cell. The    Unit bench of the gates
+      no model in the unit benches' file              unit benches and the four-state check     (``tests/unit/gate``), with an
+      lists, so they no longer build                  take a model of it (``tests/cells``),     ungated gate that must fail, and
+                                                      and the equivalence check reads the       ``check-units``, ``check-xprop``
+                                                      cells' Liberty for the reference          and the equivalence check
 ===== ====================================== ======== ========================================= ====================================

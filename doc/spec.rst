@@ -559,6 +559,12 @@ the pin, so that gated and free branches are balanced, with the macros' clock
 pins on the register tree. Insertion must stay within 380 ps at SS, skew within
 60 ps, and the skew between the west and east stream registers within 20 ps.
 
+A macro clock pin loads as much as 50 flip-flops. Each 256x256 macro pin is
+driven by a copy of the nearest leaf buffer, fed from the net one level above
+that leaf, because every macro input needs 50 ps of hold. A two-port macro
+pin is driven by its own clock gate in the same place, so the gate stands in
+for the copy and adds no stage to the macro's clock.
+
 Signals route on M1 to M7. The grid runs up to M7, with its pins on M7 for the
 chip's M8 and M9 grid. Static drop is shared as 1% for ``cgh`` and 2% for
 ``cgh_pair``, with 3.0 mW for each 256x256 macro and 1.0 mW for each two-port

@@ -48,18 +48,33 @@ set clock_roots {}
 foreach port [list $core_clock $register_clock] {
     lappend clock_roots [[$block findBTerm $port] getNet]
 }
+# A macro pin behind its own clock gate leaves with the gate, whose clock
+# input then stands in for the pin.
 set macro_pins {}
+set macro_gates {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
+        if {$net eq "NULL"} continue
         if {$net in $clock_roots} {
             lappend macro_pins $iterm $net
             $iterm disconnect
+            continue
+        }
+        set gate [clock_driver $net]
+        if {$gate eq "" || ![string match ICG* [[$gate getMaster] getName]]} continue
+        set gate_clock [$gate findITerm CLK]
+        set root [$gate_clock getNet]
+        if {$root in $clock_roots} {
+            lappend macro_pins $gate_clock $root
+            lappend macro_gates $gate $iterm
+            $gate_clock disconnect
         }
     }
 }
-puts "cts: [expr {[llength $macro_pins] / 2}] macro clock pins held off the tree"
+puts "cts: [expr {[llength $macro_pins] / 2}] macro clock pins held off the tree,\
+    [expr {[llength $macro_gates] / 2}] of them through their own clock gate"
 
 # ----------------------------------------------------------------------------
 # Trees
@@ -104,8 +119,15 @@ foreach root $clock_roots {
 }
 
 set number 0
+set gated 0
 foreach {iterm root} $macro_pins {
-    lassign [$iterm getAvgXY] -> pin_x pin_y
+    set macro_pin $iterm
+    set gate ""
+    if {![[[$iterm getInst] getMaster] isBlock]} {
+        set gate [$iterm getInst]
+        set macro_pin [dict get $macro_gates $gate]
+    }
+    lassign [$macro_pin getAvgXY] -> pin_x pin_y
     set nearest ""
     set best 0
     foreach inst [dict get $leaves $root] {
@@ -124,20 +146,28 @@ foreach {iterm root} $macro_pins {
     if {$parent ne "" && [regexp {^BUF} [[$parent getMaster] getName]]} {
         set feed [[$parent findITerm A] getNet]
     }
-    set name "macro_clock_$number"
-    set net [odb::dbNet_create $block $name]
-    $net setSigType CLOCK
-    set buffer [odb::dbInst_create $block [$nearest getMaster] "${name}_buffer"]
-    [$buffer findITerm A] connect $feed
-    [$buffer findITerm Y] connect $net
-    $iterm connect $net
+    # A gated pin's own gate takes the place of the copy, so the gate adds no
+    # stage to the macro's clock
+    if {$gate ne ""} {
+        $iterm connect $feed
+        set buffer $gate
+        incr gated
+    } else {
+        set name "macro_clock_$number"
+        set net [odb::dbNet_create $block $name]
+        $net setSigType CLOCK
+        set buffer [odb::dbInst_create $block [$nearest getMaster] "${name}_buffer"]
+        [$buffer findITerm A] connect $feed
+        [$buffer findITerm Y] connect $net
+        $iterm connect $net
+    }
     # The copy stands off the pin by twice the halo, towards the leaf
     set side [expr {$pin_x < [lindex [$nearest getLocation] 0] ? 1 : -1}]
     $buffer setLocation [expr {$pin_x + $side * round(2 * $macro_halo * $dbu)}] $pin_y
     $buffer setPlacementStatus PLACED
     incr number
 }
-puts "cts: $number macro clock pins hung on the register tree"
+puts "cts: $number macro clock pins hung on the register tree, $gated through their gate"
 
 global_connect
 detailed_placement
