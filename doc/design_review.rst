@@ -121,9 +121,9 @@ P-2   A restart of the block position from   minor    The specification claims e
       delay of 8 repeats three samples and            a running position. The cut block's tail  sample from the restart on exact
       drops three, unlike a shift register            is idle data under the stream rules
 P-3   B: the clock script takes a macro      serious  Each two-port pin has its own kit         Clock check of the routed layout
-      pin off the tree only on the clock              ``ICGx8DC`` gate, 43.8 ps worst clock     (run 31) and routed hold at FF in
-      root's net, so gated macro pins stay            pin slew at TT in the first trial. The    both modes in the sign-off run
-      on leaves, 70 ps after their drivers            clock script takes such a gate off the    (run 32)
+      pin off the tree only on the clock              ``ICGx8DC`` gate, 43.8 ps worst clock     and routed hold at FF in both
+      root's net, so gated macro pins stay            pin slew at TT (run 32). The              modes in the sign-off run (run
+      on leaves, 70 ps after their drivers            clock script takes such a gate off the    32)
       at FF, and ICGx1's slew (202 ps at TT)          tree with its pin and feeds it from one
       fails the clock slew check                      level above the nearest leaf, in the
                                                       place of the leaf copy. Hold is repaired

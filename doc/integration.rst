@@ -57,15 +57,15 @@ the model's cell delays by 5% as it does its own cells.
 ``make check-liberty`` times the routed engine flat and its model under the
 same constraints in each mode and at each corner, and compares the setup and
 hold slack of every port at each of its clocks, against a limit of 10 ps.
-The worst differences on the layout of run 29 are given below (release 1.0,
+The worst differences on the layout of run 32 are given below (release 1.0,
 run 16: 0.53, 0.36 and 0.34 ps functional, 0.66, 0.45 and 0.35 ps shift).
 
 ====== ============== ==============
 Corner Functional     Shift
 ====== ============== ==============
-SS     0.55 ps        0.57 ps
-TT     0.36 ps        0.36 ps
-FF     0.34 ps        0.34 ps
+SS     0.74 ps        0.74 ps
+TT     0.54 ps        0.54 ps
+FF     0.42 ps        0.42 ps
 ====== ============== ==============
 
 2. Placement and Abutment
@@ -95,18 +95,18 @@ it.
 ====== ================== ===================== =====================
 Corner ``clk`` mean (ps)  ``cfg_clk`` mean (ps) ``clk`` insertion (ps)
 ====== ================== ===================== =====================
-SS     255.0              83.3                  306.2 (limit 380)
-TT     194.6              63.1                  --
-FF     161.1              52.0                  198.3
+SS     267.2              85.3                  325.5 (limit 380)
+TT     206.2              64.5                  --
+FF     172.1              52.9                  211.4
 ====== ================== ===================== =====================
 
 The Liberty models hold the insertion as clock tree path arcs of the clock
-pins. The skew of ``clk`` is 35.7 ps at SS and 30.5 ps at FF, and the skew
-between the west and east stream registers 3.8 ps at SS and 3.5 ps at FF
-(run 29, ``make check-clock``). Release 1.0's layout (runs 16 and 24) had
+pins. The skew of ``clk`` is 47.4 ps at SS and 37.0 ps at FF, and the skew
+between the west and east stream registers 13.2 ps at SS and 12.8 ps at FF
+(run 32, ``make check-clock``). Release 1.0's layout (runs 16 and 24) had
 a mean ``clk`` arrival of 272.4 ps at SS, 209.0 ps at TT and 173.3 ps at FF,
 so a chip that takes release 1.1 in place of 1.0 moves the registers that
-it balances against the engine's by 14.4 to 17.4 ps, or keeps them and
+it balances against the engine's by 1.2 to 5.2 ps earlier, or keeps them and
 spends that much of its margin. The tree stage sizes the stream registers'
 leaves to hold that skew, because hold across an abutted joint rests on it.
 
@@ -132,8 +132,8 @@ A level above times these budgets against a virtual clock that arrives with
 the engine's registers: its own clock path to the engine's clock pin plus
 the mean arrival of section 3. The joint level ``cgh_pair`` does so with
 virtual clocks ``clk`` and ``cfg_clk`` at the branch to each copy plus the
-engine's arrival, both measured by its layout at each corner (364.5 ps for
-``clk`` at SS in run 30, of which 109.5 ps is the branch), while its real
+engine's arrival, both measured by its layout at each corner (388.5 ps for
+``clk`` at SS in run 33, of which 121.3 ps is the branch), while its real
 trees are ``clk_pair`` and ``cfg_clk_pair`` (spec section 11). Timed from
 the clock pin instead, every budget would lose the engine's insertion.
 
@@ -151,19 +151,19 @@ its mode with their reasons, and times every port against a virtual clock
 register at the file's corner. The early arrival is the minimum latency and
 the late arrival the maximum, as the flow counts them. The latencies of both
 modes are the same and are given below, from ``make handoff`` on the layout
-of run 29.
+of run 32.
 
 ====== ========================= =========================
 Corner ``clk_io`` min/max (ps)   ``cfg_clk_io`` min/max (ps)
 ====== ========================= =========================
-SS     240.7 / 286.8             84.7 / 100.5
-TT     188.2 / 221.5             63.8 / 75.4
-FF     148.5 / 173.3             52.1 / 61.4
+SS     259.9 / 306.1             88.7 / 104.7
+TT     201.9 / 238.1             66.9 / 78.7
+FF     167.1 / 197.9             54.6 / 64.2
 ====== ========================= =========================
 
-The midpoint of each pair lies between 0.2 ps below and 10.2 ps above the
-mean in the ``cgh_CORNER.arrival.tcl`` file of the same corner (for ``clk``
-at SS, 263.8 against 255.0 ps). The arrival files are written without a
+The midpoint of each pair lies between 6.5 and 15.8 ps above the mean in
+the ``cgh_CORNER.arrival.tcl`` file of the same corner (for ``clk`` at SS,
+283.0 against 267.2 ps). The arrival files are written without a
 driving cell, as the Liberty models are, while the constraints drive the
 clock pins through the driving cell of every input, and the reference
 register is the one nearest the mean over all three corners together, not at
@@ -173,7 +173,7 @@ the constraints as they stand.
 
 The flow's check of an output removes the clock path that the launching
 register shares with the reference register (clock reconvergence
-pessimism, 3.0 to 30.1 ps here). A virtual clock shares no path, so each
+pessimism, 2.9 to 38.4 ps here). A virtual clock shares no path, so each
 output whose worst path carries such a credit has its own delay in a last
 section of the file: the maximum delay less the credit and the minimum
 delay plus it. The chip sees no such credit between its own registers and
@@ -190,7 +190,7 @@ refuses a file that names a path, tool, helper or flow variable. Its negative
 cases are a copy of the SS functional file that sources the helper, and one
 whose ``clk_io`` has no latency (budgets counted from the clock pin), and both
 fail. The worst differences are below, the same on the layout of run 24
-(run 28) and on that of run 29.
+(run 28), on that of run 29 and on that of run 32.
 
 ====== ============== ==============
 Corner Functional     Shift
@@ -210,8 +210,10 @@ abutted copies. The chip's M8 and M9 grid lands on every pin, as the joint
 level shows (spec section 11). The static drop inside the engine is held to
 1% of the supply and the chip's grid has the remaining 2%. The sign-off's
 drop counts each macro at its Liberty power at the workload plus the
-specification's 3.0 mW (256x256) or 1.0 mW (two-port), which is 7.0 and 8.9
-mW, and the engine at 262.6 mW (run 17's workload).
+specification's 3.0 mW (256x256) or 1.0 mW (two-port), which is 7.0 and at
+most 3.1 mW, and the engine at 174.1 mW (run 32's workload). The joint level
+still counts each copy at release 1.0's 262.6 mW, so its drop of 1.42% (run
+33) rests on release 1.0's currents, which are higher.
 
 The sign-off's analysis takes a hardened block's current at its centre line,
 on every supply pin. The chip's M8 must therefore stand close to the engine's

@@ -573,33 +573,37 @@ macro.
 9.1 Power Grid
 --------------
 
-The engine takes 224.2 mW at the workload (run 29, 263.8 mW in run 10 before
-the word delay lines), 320 mA on each rail at 0.7 V, and its share of the drop
-is 1%, or 7.0 mV from the M7 pins to any supply pin. The sign-off's drop adds
-the figures above to each macro's Liberty power at the workload (7.9 mW for a
-two-port macro, 4.0 mW for a 256x256), so it counts 8.9 and 7.0 mW, against 1.0
-and 3.0 mW by the figures alone. The grid was sized for release 1.0's currents,
-136 mW and 194 mA for the standard cells, so it meets the share by either
-count, and release 1.1 keeps it as it was.
+The engine takes 174.1 mW at the workload (run 32), against 224.2 mW before
+the register-file clocks were gated (run 29) and 263.8 mW before the word
+delay lines (run 10). That is 249 mA on each rail at 0.7 V, and the engine's
+share of the drop is 1%, or 7.0 mV from the M7 pins to any supply pin. The
+sign-off's drop adds the figures above to each macro's Liberty power at the
+workload (2.1 mW for a two-port macro of a row pipeline, 4.0 mW for a
+256x256), so it counts 3.1 and 7.0 mW, against 1.0 and 3.0 mW by the figures
+alone. The grid was sized for release 1.0's currents, with 7.9 mW of Liberty
+power at each two-port macro and 136 mW and 194 mA for the standard cells,
+so it meets the share by either count, and release 1.1 keeps it as it was.
 
 ==================== ============ ============= ================================
 Load                 Power (mW)   Current (mA)  Supply pins
 ==================== ============ ============= ================================
-Two-port macro       8.9          12.8          M4 rails, 0.096 um, 1.536 um
+Two-port macro       3.1          4.4           M4 rails, 0.096 um, 1.536 um
                                                 pitch a net, 8.26 um long
 256x256 macro        7.0          10.1          M4 rails across 33.25 um
-Standard cells       96           138           M1 rails, 0.018 um
+Standard cells       96           137           M1 rails, 0.018 um
 ==================== ============ ============= ================================
 
 The drop analysis takes a macro's current at its centre on every supply rail,
 and an M4 rail has 5.1 Ohm a micron, so the vias must sit at the centre. A
-64x64 macro has 18 rails of each net, so each carries 0.71 mA. Over each
+64x64 macro has 18 rails of each net, so each carries 0.25 mA (0.71 mA at
+release 1.0's 12.8 mA). Over each
 two-port macro the grid therefore lays one pair of 0.504 um M5 straps 0.096 um
 apart at the centre, which takes every rail in a ten-cut via (1.2 Ohm), and a
 0.416 um M6 strap over every rail pair, which lifts the current through another
 ten-cut via (1.2 Ohm) and a six-cut via (1.4 Ohm) to an M7 pair right above.
 With the rail from the centre to the strap (up to 2.8 Ohm), each rail is about
-4 to 6 Ohm, and 18 rails in parallel give 3 to 4.5 mV at 12.8 mA.
+4 to 6 Ohm, and 18 rails in parallel give 1.0 to 1.5 mV at 4.4 mA, or 3 to
+4.5 mV at release 1.0's 12.8 mA.
 
 The M7 pairs (0.544 um, VSS then VDD) repeat at 10.224 um, the distance
 between the two columns of two-port macros (92.016 um) over nine, so that one
@@ -618,7 +622,9 @@ on VSS, 5.1 mV at a clock buffer on each, with 3.2 and 4.5 mV at the worst
 two-port macro and 2.0 mV at the 256x256 macros. On run 16's layout (run
 17) it is 0.77% on VDD and 0.75% on VSS, 5.4 and 5.3 mV at clock buffers.
 With the word delay lines (run 29) it is 0.61% on VDD and 0.66% on VSS, 4.3
-mV at a twiddle register and 4.6 mV at a clock buffer.
+mV at a twiddle register and 4.6 mV at a clock buffer. With the gated
+register-file clocks (run 32) it is 0.66% on VDD and 0.67% on VSS, 4.6 and
+4.7 mV at clock buffers.
 
 Full scan replaces every flip-flop. Sixteen chains serve ``clk`` and one serves
 ``cfg_clk``. Clock gates are ASAP7 ICG cells with their test enable on

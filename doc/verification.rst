@@ -67,21 +67,18 @@ All runs together reach the 90% bars of line and branch coverage
 (``signoff run --only coverage``). The twiddle saturation of stages 1 to 3
 is not reached, because no input in the symmetric range can reach it.
 
-The mutants check of sign-off run 17 caught 27 of the 30 mutants drawn over
-all modules (bar 26) and 19 of the 20 in control logic (bar 14). The four survivors change
-nothing that an input sequence can observe, as reasoned below, so no test was
-written for them.
+The mutants check of sign-off run 32 caught 29 of the 30 mutants drawn over
+all modules (bar 26) and 19 of the 20 in control logic (bar 14). Mutant 22,
+which survived in runs 17 and 29 as an inverted write clock of a register
+file, now falls on the clock input of that pin's gate and was caught. The
+two survivors change nothing that an input sequence can observe, as
+reasoned below, so no test was written for them.
 
 ====== ========================================================= =============================================
 Mutant Change                                                    Why it is not observable
 ====== ========================================================= =============================================
-12     read phase of the 512-sample delay one cycle early        the address is two words ahead of the write,
-                                                                 so the same word is read and captured
 14     bit 7 of the output position in the column tag's capture  the tag is sampled only at position 0, and
                                                                  the wrap passes position 128 first
-22     write clock of a 256-sample delay's register file         no read meets a write to the same address
-       inverted                                                  within a cycle, so zero-delay simulation
-                                                                 shows no difference
 94     one column-transform unit held in reset                   its position is wrong only until the first
                                                                  block marker reaches it, before any sample
                                                                  that leaves the pipeline
@@ -102,7 +99,8 @@ Check                          What passes                                  Seen
 ``make check-cases``           the committed holograms equal a fresh run    (compares files)
                                of the model
 ``make check-units``           unit benches of the transform, the sample    a corrupted expected word in each, a
-                               delay, the front end and the corner turn     sample delay one stage short
+                               delay, the register-file clock gates, the    sample delay one stage short, an
+                               front end and the corner turn                ungated clock gate
 ``make check-xprop``           no control output unknown after reset, in    ``make check-xprop-negative``
                                four-state simulation                        (no reset)
 ``make check-floorplan``       utilization, aspect, frozen outline,         ``make check-floorplan-negative``
@@ -136,29 +134,29 @@ Check                          What passes                                  Seen
                                                                             against the wrong COLOR)
 ============================== ============================================ ======================================
 
-The figures of these checks on the layouts of runs 29 and 30, the release
-1.1 candidate, are given below, from its ``make signoff``, where every check
-and its negative case passed. Release 1.0's figures, on the layouts of runs
-16 and 18, are in ``runs/signoff-10.rst``, and its ``make signoff`` of runs
-24 and 25 passed every check as well.
+The figures of these checks on the layouts of runs 32 and 33, release 1.1,
+are given below, from its ``make signoff``, where every check and its
+negative case passed. Release 1.0's figures, on the layouts of runs 16 and
+18, are in ``runs/signoff-10.rst``, and its ``make signoff`` of runs 24 and
+25 passed every check as well.
 
 ======================= ================================================================
 Check                   Result
 ======================= ================================================================
 ``check-scan``          17 chains, 128 bits each
-``check-clock``         insertion 306.2 ps, skew 35.7 ps, stream skew 3.8 ps at SS
+``check-clock``         insertion 325.5 ps, skew 47.4 ps, stream skew 13.2 ps at SS
 ``check-pins``          51 pairs match, 849 pins agree between LEF and DEF
-``check-vt``            SLVT 6.84% of 134,883 cells
-``check-liberty``       worst difference 0.55 ps (SS), 0.36 ps (TT), 0.34 ps (FF) in
-                        the functional mode, 0.57, 0.36 and 0.34 ps in the shift mode
+``check-vt``            SLVT 6.19% of 135,529 cells
+``check-liberty``       worst difference 0.74 ps (SS), 0.54 ps (TT), 0.42 ps (FF) in
+                        both modes
 ``check-handoff``       worst difference 0.01 ps at every corner in both modes
 ``equiv``               the filled netlist equals the RTL (``scan_en`` at 0)
 ``pair-equiv``          the pair's netlist equals its RTL
-``check-flat``          worst setup +9.7 ps at SS, hold +9.1 ps at FF; joint setup
-                        +335.3 ps at SS, joint hold +69.9 ps at FF, joint skew 3.2 ps
-                        at SS and 4.9 ps at FF
-``check-units``         the FFT, sample delay, front-end and corner-turn benches
-                        (in CI)
+``check-flat``          worst setup +22.5 ps at SS, hold +7.9 ps at FF; joint setup
+                        +323.3 ps at SS, joint hold +69.2 ps at FF, joint skew 15.1 ps
+                        at SS and 14.2 ps at FF
+``check-units``         the FFT, sample delay, register-file gate, front-end and
+                        corner-turn benches (in CI)
 ======================= ================================================================
 
 4. Joint Level Bench
@@ -267,16 +265,20 @@ on the engine's 124,802 cells; they are too slow for CI and run only in
 ``make signoff``. The scan shift simulation
 has zero delays and checks the shift path only, not capture. Equivalence is
 proved in functional mode only (``scan_en`` held at 0), with glitches and
-clock crossings unchecked.
+clock crossings unchecked. The transform bench's second macro model gives
+random read data after a clock edge without a read, which can no longer
+happen, because a two-port macro's clock pin takes an edge only when it is
+accessed. The gate bench counts those edges, but no bench now shows that
+the delays ignore a macro's output between reads.
 
 Sign-off's register correspondence of the synthesized netlist against the
-RTL (its ``rtl`` check) leaves 53 of its 117,644 compare points (run 29,
-47 of 114,044 in run 24), high product bits of the column pipelines' twiddle
-multipliers (for example
-``u_corner_turn.u_col_fft_l0.g_stage[1].g_twiddle.u_twiddle.high_ri[9]`` and
-``high_rr[10]``), to 64 random runs of 20,000 cycles, which found no
+RTL (its ``rtl`` check) leaves 62 of its 117,660 compare points (run 32,
+53 of 117,644 in run 29 and 47 of 114,044 in run 24), high product bits of
+the column pipelines' twiddle multipliers (for example
+``u_corner_turn.u_col_fft_l0.g_stage[1].g_twiddle.u_twiddle.high_ir[9]`` and
+``high_ri[10]``), to 64 random runs of 20,000 cycles, which found no
 difference. Those bits are not proved register by register. Three other
-checks reach them, each in runs 24 and 29 and in full. The project's own
+checks reach them, each in runs 24, 29 and 32 and in full. The project's own
 equivalence proof of the filled netlist against the RTL (``make equiv``)
 compares every output and macro pin, 456 and 3,296, over all cycles and left
 no point open, so a wrong high bit that reached an output or a stripe-buffer

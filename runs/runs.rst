@@ -61,6 +61,10 @@ Run   Record                      Stage        WNS (ps)  TNS (ps) Hold     Overf
 29    ``rtl-3.rst``               fill, GDS    +26.7     0        +8.7     0          0     23,600               134,883 + 809,617 fillers
 29    ``signoff-11.rst``          sign-off     +30.7     0        +7.5     --         0     23,600               134,883 + 809,617 fillers
 30    ``signoff-11.rst``          sign-off     +9.4      0        +25.7    --         0     165                  1,607 + 2 engines
+31    ``rtl-4.rst``               fill, GDS    +36.7     0        +9.6     0          0     23,594               135,529 + 809,988 fillers
+31    ``signoff-12.rst``          sign-off     +40.4     0        +4.5     --         0     23,594               135,529 + 809,988 fillers
+32    ``signoff-12.rst``          sign-off     +40.4     0        +4.5     --         0     23,594               135,529 + 809,988 fillers
+33    ``signoff-12.rst``          sign-off     +22.6     0        +24.5    --         0     165                  1,607 + 2 engines
 ===== =========================== ============ ========= ======== ======== ========== ===== ==================== ==================
 
 The synthesis slack is the synthesis tool's estimate with ideal clocks and
@@ -108,4 +112,8 @@ DEF equal run 24's, and the check of its standalone constraints. Runs 29
 and 30 are ``make signoff`` of the release 1.1 candidate at ``bebfe0c``,
 with the word delay lines of ``rtl-3.rst`` in the frozen outline. The
 engine missed only its power goal (224.2 mW against 223 mW) and the pair
-only its ``levels`` check, which reads that verdict.
+only its ``levels`` check, which reads that verdict. Run 31 is ``make
+signoff`` of ``95ebc82``, with the gated register-file clocks of
+``rtl-4.rst``, stopped after the engine's sign-off, whose goals check failed
+only on a pending row with no miss under it. Runs 32 and 33 are ``make
+signoff`` of ``658bbe6``, which removed that row, on the same layout.

@@ -1,20 +1,20 @@
 name,figure,value
 cgh,bench_cycles,1.58497e+06
 cgh,bench_subframe_cycles,524288
-cgh,cell_area_um2,23600
-cgh,cell_power_mw,96.2715
+cgh,cell_area_um2,23594.1
+cgh,cell_power_mw,95.575
 cgh,core_area_um2,74095.6
 cgh,die_area_um2,75328
 cgh,excepted_endpoints,366
 cgh,exceptions,16
-cgh,hold_slack_ns,0.007536
+cgh,hold_slack_ns,0.004462
 cgh,max_delays_ns,0.6896
 cgh,period_ns,0.6896
-cgh,power_mw,224.155
-cgh,setup_slack_ns,0.03065
-cgh,synth_cells,110175
-cgh,timed_endpoints,167768
-cgh,wire_length_um,765992
+cgh,power_mw,174.05
+cgh,setup_slack_ns,0.040354
+cgh,synth_cells,110801
+cgh,timed_endpoints,167800
+cgh,wire_length_um,762678
 cgh_pair,bench_cycles,1.05349e+06
 cgh_pair,bench_subframe_cycles,524288
 cgh_pair,cell_area_um2,165.06
@@ -22,11 +22,11 @@ cgh_pair,core_area_um2,175235
 cgh_pair,die_area_um2,175744
 cgh_pair,excepted_endpoints,50
 cgh_pair,exceptions,7
-cgh_pair,hold_slack_ns,0.025682
+cgh_pair,hold_slack_ns,0.024539
 cgh_pair,max_delays_ns,0.6896
 cgh_pair,period_ns,0.6896
-cgh_pair,power_mw,525.616
-cgh_pair,setup_slack_ns,0.009438
+cgh_pair,power_mw,525.612
+cgh_pair,setup_slack_ns,0.022617
 cgh_pair,synth_cells,0
 cgh_pair,timed_endpoints,3172
-cgh_pair,wire_length_um,27903.3
+cgh_pair,wire_length_um,27903
