@@ -41,8 +41,9 @@ design_files=$(python3 -c '
 import json
 design = json.load(open("designs/cgh.json"))
 print(" ".join(design["files"] + [macro["model"] for macro in design["macros"]]))')
-# RTL_FILES replaces the design files, for example by a stub
-rtl_files=${RTL_FILES:-$design_files}
+# RTL_FILES replaces the design files, for example by a stub. The kit's
+# clock gate comes from its behavioral model, as in the unit benches.
+rtl_files="${RTL_FILES:-$design_files} tests/cells/ICGx8DC_ASAP7_75t_L.sv"
 tb_files="tb/cgh_tb_pkg.sv tb/cgh_tb_stream.sv tb/cgh_tb_feedthrough.sv tb/cgh_tb_memory.sv
           tb/cgh_tb_cfg.sv tb/cgh_tb_holo.sv tb/cgh_tb.sv"
 build=build/tb/obj
