@@ -298,12 +298,13 @@ module cgh_column_control #(
   // Block boundary decision
   // ----------------------------------------------------------------------------
   // Lane 0 decides only at its block boundary: the next column of the running
-  // pass, else a new pass once its stripe 0 is loaded, else a stall while that
-  // stripe loads, else idle blocks until the pipelines are flushed.
+  // pass, else a new pass once its row pass has ended and its stripe 0 is
+  // loaded, else a stall while a complete subframe waits for either, else idle
+  // blocks until the pipelines are flushed. An idle block sent while the row
+  // pass drains would cost a whole block where the stall costs only its wait.
   // The readiness of the oldest subframe is registered, one cycle old. It can
   // only turn false by a pop or a guard, which the terms below cover.
-  assign candidate_ok   = list_any && !entry_dead[list_head]
-                       && entry_valid[list_head] && entry_ended[list_head];
+  assign candidate_ok   = list_any && !entry_dead[list_head] && entry_valid[list_head];
   assign stripe0_loaded = half_valid[0] && (half_id[0] == entry_id[list_head])
                        && (half_stripe[0] == 6'd0) && (half_loaded[0] == 11'd1024);
 
@@ -313,8 +314,8 @@ module cgh_column_control #(
       candidate_wait  <= 1'b0;
       candidate_id    <= '0;
     end else begin
-      candidate_ready <= candidate_ok && stripe0_loaded && !pop;
-      candidate_wait  <= candidate_ok && !stripe0_loaded && !pop;
+      candidate_ready <= candidate_ok && entry_ended[list_head] && stripe0_loaded && !pop;
+      candidate_wait  <= candidate_ok && !(entry_ended[list_head] && stripe0_loaded) && !pop;
       candidate_id    <= entry_id[list_head];
     end
   end

@@ -87,6 +87,7 @@ module cgh_tap #(
   logic              last_due;
   logic [GAP_W-1:0]  gap;
   logic              just_done;
+  logic              after_reset;
   logic [15:0]       frame_count;
   logic              page;
   logic [1:0]        sf_color;
@@ -103,7 +104,7 @@ module cgh_tap #(
 
   assign gap_ok    = (gap == GAP_W'(GAP));
   assign start     = west_valid && west_frame && west_row && config_ready && !active
-                     && (gap_ok || just_done);
+                     && (gap_ok || just_done || after_reset);
   assign marks_bad = west_frame || (west_row != row_due);
   assign broken    = active && (!west_valid || marks_bad);
   assign good_beat = active && west_valid && !marks_bad;
@@ -149,6 +150,16 @@ module cgh_tap #(
         gap <= gap + 1'b1;
       end
       just_done <= done;
+    end
+  end
+
+  // The reset empties the pipelines, so the first frame mark after it needs
+  // no gap. A stream that runs back to back never has one.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      after_reset <= 1'b1;
+    end else if (start) begin
+      after_reset <= 1'b0;
     end
   end
 
