@@ -94,13 +94,15 @@ The chip may hold ``ctw_ready`` low for at most 32 consecutive cycles, and must
 then hold it high for at least 8 consecutive cycles. Under this rule no word is
 lost. Beyond it a word can be dropped, which sets ``STATUS.CTW_DROP``. The
 subframe still gets its column pass (with the stale word), and the engine never
-waits for a dropped word.
+waits for a dropped word. A word at an address not written since power-up can
+hold -128, and the hologram column of a stored -128 is not defined.
 
 3.2 Read port
 -------------
 
 A read request is transferred in a cycle with ``ctr_req_valid`` and
-``ctr_req_ready`` both high. The chip returns one response for each request, in
+``ctr_req_ready`` both high. ``ctr_req_valid`` and ``ctr_req_addr`` hold until
+the transfer. The chip returns one response for each request, in
 request order, on ``ctr_rsp_valid`` with ``ctr_rsp_data``, with no
 backpressure. A read requested after a write to the same address was
 transferred returns the written data. A read whose request is transferred in
@@ -127,7 +129,8 @@ hologram (column ``bitrev10(0) = 0``, word 0). The 16 words of a column leave
 in 16 consecutive cycles (with gaps only where the column pipelines stall for a
 memory slower than its contract), in the word order 0, 8, 4, 12, 2, 10, 6, 14, 1, 9,
 5, 13, 3, 11, 7, 15 (``bitrev4`` of the cycle). Two columns of one pair leave
-256 cycles apart, and the pairs and stripes leave in order, so a subframe's
+256 cycles apart (at one lane the columns of a stripe leave in slot order, one
+every 1,024 cycles), and the pairs and stripes leave in order, so a subframe's
 16,384 words take about 524,288 cycles. A subframe whose column pass ends early
 leaves fewer words, and one that was discarded leaves none.
 
@@ -135,7 +138,8 @@ A pass that the page overwrite guard ends (``STATUS.COL_DISCARD``) still
 delivers the columns that the column pipelines have already read whole from
 the stripe buffer. These are the last two columns read whole, and the column
 before them if its words have not all left yet, so 32 to 48 words of the cut
-subframe leave after the guard acts. They leave whole, correct and in their
+subframe leave after the guard acts (16 to 32 at one lane: the last column
+read whole, and the one before it if its words have not all left). They leave whole, correct and in their
 normal order. The column that each lane is reading and every later column of
 the pass never leave. The guard acts when the engine takes the first field
 word of the subframe that reuses the page into its write queue. That is at the
@@ -148,16 +152,16 @@ the word waits in the queue.
 5.1 Protocol
 ------------
 
-A transfer starts when ``cfg_req`` is high. ``cfg_we``, ``cfg_addr`` and
-``cfg_wdata`` must hold while ``cfg_req`` is high and ``cfg_ack`` has not yet
-been given. The engine ends the transfer by raising ``cfg_ack`` for exactly one
+A transfer starts when ``cfg_req`` is high. ``cfg_req``, ``cfg_we``,
+``cfg_addr`` and ``cfg_wdata`` hold until ``cfg_ack``. The engine ends the transfer by raising ``cfg_ack`` for exactly one
 ``cfg_clk`` cycle, with ``cfg_rdata`` valid in that cycle for a read (0 for a
 write). The next transfer starts in the cycle after ``cfg_ack`` if ``cfg_req``
 is still high. The engine takes a transfer at the end of the ``cfg_clk`` cycle
 in which it starts, or, while ``cfg_ack`` is withheld, once the withholding
 ends. A read is acknowledged within 4 ``cfg_clk`` cycles. A write to a register
 that the core uses is acknowledged once the core holds the new value, within 4
-``cfg_clk`` cycles plus 8 ``clk`` cycles.
+``cfg_clk`` cycles plus 8 ``clk`` cycles. Both bounds are counted from the
+``cfg_clk`` edge that takes the transfer to the edge that samples ``cfg_ack``.
 
 ``cfg_ack`` is withheld during ``cfg_rst_n``, and from the fall of ``rst_n``
 until the configuration has been resent after it rises. The register block
@@ -172,8 +176,9 @@ and a write is acknowledged once the core holds the new value.
 5.2 Registers
 -------------
 
-The register map is given below. Addresses are byte addresses. Unlisted
-addresses read 0 and ignore writes, and are acknowledged.
+The register map is given below. Addresses are byte addresses. Bits outside
+a register's field read 0 and ignore writes. Unlisted addresses read 0 and
+ignore writes, and are acknowledged.
 
 ======== ============= ====== ================== =================================
 Address  Name          Access Reset              Function
@@ -187,7 +192,7 @@ Address  Name          Access Reset              Function
 ======== ============= ====== ================== =================================
 
 ``COLOR`` values 0, 1 and 2 select the color of the same number. The value 3 is
-stored and read back, and selects color 2. Unused bits read 0.
+stored and read back, and selects color 2.
 
 ``SEED`` takes effect as a pair. A write of ``SEED_LO`` alone changes nothing in
 the core. A write of ``SEED_HI`` sends ``{SEED_HI, SEED_LO}`` to the core at
@@ -240,4 +245,5 @@ from the last values that it holds. The outcomes where requests meet are these:
   taken at the third shows it if the first came more than 2 ``clk`` cycles
   after the cause, and one taken earlier does not.
 - After ``rst_n`` the configuration is resent before any frame mark is
-  accepted, so the core never runs on values other than those read back.
+  accepted, so the core never runs on values other than those read back,
+  apart from a ``SEED_LO`` that waits for its ``SEED_HI``.

@@ -246,7 +246,8 @@ set ``STATUS.STREAM``. A frame mark that is not accepted, and
 every beat that belongs to no accepted subframe, is ignored, and such beats set
 ``STATUS.STREAM`` as well. A discarded subframe gets no column pass. Its words
 already in the row pipeline are still written to the field memory, on its page,
-which its successor reuses (section 6.1).
+which its successor reuses (section 6.1). The row block in progress at the
+discard is written too, with undefined data.
 
 At an accepted frame mark the tap takes ``COLOR``, ``ROW_SHIFT`` and ``SEED``
 from the values last received from the register block, and gives the subframe
@@ -383,7 +384,8 @@ The column pass takes 8 column pairs a stripe. For pair p, lane l takes slot
 2p + l and reads rows 0 to 1,023 in order. Lane 1 runs exactly 256 enabled
 cycles behind lane 0, so the two lanes read different macros in every cycle and
 their hologram words leave at different times. Lane l only takes slots of
-parity l, so its slot selection is 8:1.
+parity l, so its slot selection is 8:1. At one lane the pipeline takes slots 0
+to 15 of each stripe in order, one column every 1,024 cycles.
 
 Word w of a column is complete at output position ``1008 + bitrev4(w)`` and
 is overwritten from position ``1024 + bitrev4(w)`` of the next column. The
@@ -399,8 +401,8 @@ column of a pass leaves during the following idle block.
 6.1 Pages
 ---------
 
-Row pass n writes page P(n). The page toggles only after a complete, valid
-subframe, so the successor of a discarded subframe reuses its page and never
+Row pass n writes page P(n). The first subframe after ``rst_n`` writes page
+0. The page toggles only after a complete, valid subframe, so the successor of a discarded subframe reuses its page and never
 overwrites the page that an older, good subframe is still reading. A stripe-0
 fetch begun for a subframe that is then discarded is restarted for its
 successor, and responses to requests made for it are not written.
@@ -442,10 +444,11 @@ The row pass of subframe n+2 writes the page of subframe n again from its first
 row pair. When the writer takes the first word of a subframe for page P while
 the reader has not yet requested every row of page P for an older subframe, the
 older subframe's column pass ends at once. Columns already read whole from
-the stripe buffer finish their transform and leave on ``holo_*`` (two or
-three columns, interface section 4). Every later column of that pass is not
+the stripe buffer finish their transform and leave on ``holo_*`` (interface
+section 4). Every later column of that pass is not
 output, its outstanding read responses are not written, and
-``STATUS.COL_DISCARD`` is set. The reader fetches
+``STATUS.COL_DISCARD`` is set. Requests of the cut pass that are already
+queued, at most four, still go out. The reader fetches
 stripe 63 during the drain of stripe 62, which ends ``8,192 + L - D`` cycles
 before that first write, so the guard acts only after D has grown by about
 8,000 cycles through late responses.
@@ -460,7 +463,9 @@ transfer while the
 logic behind it is in reset: ``ctw_valid``, ``ctr_req_valid`` and
 ``holo_valid`` are low, stream beats and read responses are ignored while
 ``rst_n`` is low, and ``cfg_ack`` stays low while ``cfg_rst_n`` is low. Both
-clocks must run during either reset.
+clocks must run during either reset. ``cfg_clk`` may stop outside the resets
+and the resend after ``rst_n``, and the core runs on the configuration that it
+holds.
 
 ================== ================================ ==========================
 Reset              Minimum length                   Reason
@@ -480,7 +485,8 @@ returns no response to a request accepted before it. The stream feedthrough
 goes on. When the reset ends, the register block resends the whole
 configuration (``COLOR``, ``ROW_SHIFT``, ``SEED``), and the tap accepts no frame
 mark before it has arrived. ``cfg_ack`` is withheld until the resend is done,
-so the configuration read back is always the one the core will use.
+so the configuration read back is always the one the core will use, apart
+from a ``SEED_LO`` that waits for its ``SEED_HI``.
 
 A reset of ``cfg_rst_n`` alone sets the registers to their defaults and
 restarts both sides of the handshake. The core keeps running on its settings
