@@ -77,7 +77,8 @@ The source must follow these rules for a subframe to be used.
 Every beat, valid or not, leaves on ``tgt_out_*`` exactly 3 cycles after it
 arrived, in every state of the engine, resets included. A subframe that breaks
 a rule is discarded whole and sets ``STATUS.STREAM``. The engine then waits for
-a frame mark after a gap of at least L.
+a frame mark after a gap of at least L. After ``rst_n`` the first frame mark is
+taken without a gap, as section 5.3 gives.
 
 3. Field Memory
 ===============
@@ -246,4 +247,8 @@ from the last values that it holds. The outcomes where requests meet are these:
   after the cause, and one taken earlier does not.
 - After ``rst_n`` the configuration is resent before any frame mark is
   accepted, so the core never runs on values other than those read back,
-  apart from a ``SEED_LO`` that waits for its ``SEED_HI``.
+  apart from a ``SEED_LO`` that waits for its ``SEED_HI``. The first frame
+  mark that reaches the west pins 8 ``clk`` cycles plus 4 ``cfg_clk`` cycles
+  or more after ``rst_n`` rises is accepted if it follows the stream rules,
+  whatever the gap before it, so an engine reset alone takes the next
+  subframe of a stream that runs back to back.

@@ -233,9 +233,10 @@ The tap counts the beats of the subframe in progress. A beat is a cycle with
   with no beat (L is given in section 5.4).
 - Within a subframe the beats are contiguous, and ``tgt_in_row`` is high
   exactly on beats whose index is a multiple of 1,024.
-- After ``rst_n``, the gap counter starts at zero, and no frame mark is accepted
-  before the configuration has been received from the register block
-  (section 7).
+- After ``rst_n`` the first frame mark needs no gap, because the reset leaves
+  no sample in the pipelines, but none is accepted before the configuration
+  has been received from the register block (section 7). The gap rule applies
+  again from the first accepted frame mark.
 
 A subframe that breaks a rule (a frame mark or a row mark in the wrong beat, a
 missing row mark, a gap inside it) is discarded whole at the beat that breaks
@@ -393,7 +394,8 @@ threshold copies the 1,024 bits at the end of the column and sends the 16
 words during output positions 0 to 15 of the next block, in 16 consecutive
 enabled cycles, at most one a cycle on the hologram port. Columns leave in the
 order of the stripes and pairs, with their addresses on the port, and the last
-column of a pass leaves during the following idle block.
+column of a pass leaves during the block that follows it, idle or the first of
+the next pass.
 
 6. Scheduling and Hazards
 =========================
@@ -411,7 +413,9 @@ successor, and responses to requests made for it are not written.
 --------------------------
 
 The column pass of subframe n may start when its row pass has ended (every word
-done at the writer) and its stripe 0 is fully loaded. Stripes 1 to 63 are
+done at the writer) and its stripe 0 is fully loaded. A subframe is complete
+once its last beat has been taken, and is valid if it is complete and not
+discarded. Stripes 1 to 63 are
 fetched only after the row pass has ended. The column control tracks at most
 four subframes, and a subframe accepted while four are held gets no column
 pass, which cannot happen with a stream that follows the rules. The column pipelines
@@ -419,9 +423,10 @@ decide only at a block boundary of lane 0, in this order:
 
 1. If a pass is running, its next column starts, as soon as its rows are
    loaded (section 6.3).
-2. If the next valid subframe's stripe 0 is loaded, its pass starts.
-3. If the next valid subframe's row pass has ended, the pipelines stall until
-   its stripe 0 is loaded, which costs only the lateness.
+2. If the next valid subframe's row pass has ended and its stripe 0 is
+   loaded, its pass starts.
+3. If there is a next valid subframe, the pipelines stall until its row pass
+   has ended and its stripe 0 is loaded, which costs only the wait.
 4. Otherwise, while the pipelines still hold samples of a pass, they run on
    with idle blocks of exactly 1,024 samples until flushed, and then stall.
 
@@ -484,7 +489,10 @@ outstanding reads. The chip's field memory interface is reset with it and
 returns no response to a request accepted before it. The stream feedthrough
 goes on. When the reset ends, the register block resends the whole
 configuration (``COLOR``, ``ROW_SHIFT``, ``SEED``), and the tap accepts no frame
-mark before it has arrived. ``cfg_ack`` is withheld until the resend is done,
+mark before it has arrived. A frame mark that reaches the west pins 8 ``clk``
+cycles plus 4 ``cfg_clk`` cycles or more after ``rst_n`` rises finds the
+configuration in place, also when a register write was in flight at the
+reset. ``cfg_ack`` is withheld until the resend is done,
 so the configuration read back is always the one the core will use, apart
 from a ``SEED_LO`` that waits for its ``SEED_HI``.
 
