@@ -130,6 +130,7 @@ module tap_tb #(
   int          model_index;
   int          model_gap;
   bit          model_completed;
+  bit          model_fresh;
   int          model_count;
   bit          model_page;
   int          sf_number;
@@ -214,7 +215,10 @@ module tap_tb #(
         model_index++;
       end
     end else if (pins_valid) begin
-      if (pins_frame && pins_row && config_ready && (model_gap >= model_gap_limit || model_completed)) begin
+      // The reset leaves the pipelines empty, so the first start after it
+      // needs no gap. Frame marks refused before it keep the exemption.
+      if (pins_frame && pins_row && config_ready
+          && (model_gap >= model_gap_limit || model_completed || model_fresh)) begin
         sf_number    = model_count % 4;
         sf_page      = model_page;
         sf_color     = int'(config_color);
@@ -232,6 +236,7 @@ module tap_tb #(
         e.tag        = {1'b1, 2'(sf_number), sf_page, 3'(sf_shift), 10'd0};
         model_sample(e, pins_amp, sf_color);
         model_count++;
+        model_fresh  = 1'b0;
         model_active = 1'b1;
         model_index  = 1;
         blocks++;
@@ -255,6 +260,7 @@ module tap_tb #(
     model_index     = 0;
     model_gap       = 0;
     model_completed = 1'b0;
+    model_fresh     = 1'b1;
     model_count     = 0;
     model_page      = 1'b0;
     accepted        = 0;
@@ -408,12 +414,26 @@ module tap_tb #(
     end
   endtask
 
-  task automatic expect_counts(input int a, input int c, input int d, input string where);
-    idle(10);
+  task automatic check_counts(input int a, input int c, input int d, input string where);
     if (accepted != a || completed != c || discarded != d) begin
       fail($sformatf("%s: accepted %0d completed %0d discarded %0d, expected %0d %0d %0d",
                      where, accepted, completed, discarded, a, c, d));
     end
+  endtask
+
+  task automatic expect_counts(input int a, input int c, input int d, input string where);
+    idle(10);
+    check_counts(a, c, d, where);
+  endtask
+
+  task automatic reset_pulse(input int cycles, input bit keep_config);
+    rst = 1'b1;
+    if (!keep_config) begin
+      config_ready = 1'b0;
+    end
+    repeat (cycles) @(posedge clk);
+    #2;
+    rst = 1'b0;
   endtask
 
   // ----------------------------------------------------------------------------
@@ -434,18 +454,26 @@ module tap_tb #(
     rst = 1'b0;
     stray(300);
     idle(GAP + 10);
-    subframe(2000, FAULT_NONE, -1);
-    expect_counts(0, 0, 0, "before configuration");
+    fork
+      subframe(2000, FAULT_NONE, -1);
+      begin
+        repeat (1000) @(posedge clk);
+        #2;
+        config_ready     = 1'b1;
+        config_color     = 2'd1;
+        config_row_shift = 3'd4;
+        config_seed      = 64'h5A17C3E90B6D2F48;
+      end
+    join
+    check_counts(0, 0, 0, "before configuration");
 
-    // gap one short, then the configuration arrives
-    config_ready     = 1'b1;
-    config_color     = 2'd1;
-    config_row_shift = 3'd4;
-    config_seed      = 64'h5A17C3E90B6D2F48;
-    stray(5);
+    // configured, next frame mark with no gap
+    subframe(3000, FAULT_NONE, -1);
+
+    // subframe started since the reset, so a short gap is refused
     idle(GAP - 1);
     subframe(3000, FAULT_NONE, -1);
-    expect_counts(0, 0, 0, "short gap");
+    expect_counts(1, 0, 1, "short gap after the first subframe");
 
     // good subframe, then two back to back with settings changed in flight
     idle(GAP);
@@ -462,7 +490,7 @@ module tap_tb #(
     subframe(BEATS, FAULT_NONE, -1);
     config_color = 2'd0;
     subframe(BEATS, FAULT_MISSING_ROW, 100 * 1024);
-    expect_counts(3, 2, 1, "back to back, then a missing row mark");
+    expect_counts(4, 2, 2, "back to back, then a missing row mark");
 
     // faults after legal gaps
     stray(5000);
@@ -476,41 +504,64 @@ module tap_tb #(
     subframe(10000, FAULT_EXTRA_ROW, 1500);
     idle(GAP);
     subframe(3000, FAULT_NO_FIRST_ROW, 0);
-    expect_counts(6, 2, 4, "faults");
+    expect_counts(7, 2, 5, "faults");
 
     // late frame mark after a complete subframe
     idle(GAP);
     config_color = 2'd2;
     subframe(BEATS + 10, FAULT_NONE, -1);
     subframe(2000, FAULT_NONE, -1);
-    expect_counts(7, 3, 4, "late frame mark");
+    expect_counts(8, 3, 5, "late frame mark");
 
-    // reset inside a subframe, then a zero lane seed
+    // reset released at the end of a subframe, configuration held
+    fork
+      subframe(3000, FAULT_NONE, -1);
+      reset_pulse(3000, 1'b1);
+    join
+    subframe(3000, FAULT_NONE, -1);
+    expect_counts(1, 0, 1, "frame mark right after a reset");
+
+    // frame mark without a row mark after a reset, then one with it
+    fork
+      subframe(3000, FAULT_NONE, -1);
+      reset_pulse(1000, 1'b1);
+    join
+    subframe(3000, FAULT_NO_FIRST_ROW, 0);
+    subframe(3000, FAULT_NONE, -1);
+    expect_counts(1, 0, 1, "row mark missing right after a reset");
+
+    // reset inside a back-to-back stream, configuration resent with a zero seed
     idle(GAP);
     fork
-      subframe(50000, FAULT_NONE, -1);
       begin
-        repeat (30000) @(posedge clk);
+        subframe(BEATS, FAULT_NONE, -1);
+        subframe(BEATS, FAULT_NONE, -1);
+      end
+      begin
+        repeat (BEATS + 30000) @(posedge clk);
         #2;
-        rst          = 1'b1;
-        config_ready = 1'b0;
-        repeat (5) @(posedge clk);
+        reset_pulse(5, 1'b0);
+        repeat (100) @(posedge clk);
         #2;
-        rst = 1'b0;
+        config_ready = 1'b1;
+        config_seed  = 64'd0;
       end
     join
-    config_ready = 1'b1;
-    config_seed  = 64'd0;
+    subframe(BEATS, FAULT_NONE, -1);
+    subframe(BEATS, FAULT_NONE, -1);
+    idle(GAP - 1);
+    check_counts(2, 2, 0, "next frame mark of the stream after a reset");
+
+    // gap rule back after the first subframe
     subframe(3000, FAULT_NONE, -1);
+    expect_counts(2, 2, 0, "short gap after a complete subframe");
     idle(GAP);
     subframe(BEATS, FAULT_NONE, -1);
     idle(20);
 
     $display("tap_tb: %0d cycles, %0d frame marks accepted after the last reset, %0d blocks, %0d samples checked",
              cycle, accepted, blocks, samples_checked);
-    if (accepted != 1 || completed != 1) begin
-      fail("counts after the reset");
-    end
+    check_counts(3, 3, 0, "counts after the last reset");
     if (errors == 0) begin
       $display("tap_tb: 1 passed, 0 failed");
     end else begin
