@@ -57,8 +57,9 @@ print(" ".join(design["files"] + [macro["model"] for macro in design["macros"]])
 bench_files=$(python3 -c '
 import json
 print(" ".join(json.load(open("designs/cgh_pair.json"))["bench"]["files"]))')
-# RTL_FILES replaces the design files, for example by a broken copy
-rtl_files=${RTL_FILES:-$design_files}
+# RTL_FILES replaces the design files, for example by a broken copy. The
+# kit's clock gate comes from its behavioral model, as in the unit benches.
+rtl_files="${RTL_FILES:-$design_files} tests/cells/ICGx8DC_ASAP7_75t_L.sv"
 build=$out/obj
 logs=$out/logs
 mkdir -p "$build" "$logs"
