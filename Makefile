@@ -212,8 +212,8 @@ $(VIEWS_DIR)/$(DESIGN).lef: $(VIEWS_DIR)/inputs.sha256
 
 views: $(VIEWS_DIR)/$(DESIGN).lef
 
-# Every view that chip integration takes, with the constraints by mode and
-# the pin report, in one folder
+# Every view that chip integration takes, with the constraints by mode, the
+# pin report and the scan chain report, in one folder
 HANDOFF_DIR := $(BUILD)/handoff
 
 .PHONY: handoff
@@ -224,7 +224,7 @@ handoff: $(GDS_DIR)/$(DESIGN).gds $(VIEWS_DIR)/$(DESIGN).lef
 	$(MAKE) --no-print-directory check-pins handoff-constraints
 	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)
 	cp $(GDS_DIR)/$(DESIGN).gds $(VIEWS_DIR)/$(DESIGN).lef $(VIEW_LIBS) $(VIEWS_DIR)/*.arrival.tcl \
-	    $(VIEWS_DIR)/pin_report.rst $(FILL_DIR)/$(DESIGN).v $(HANDOFF_SDCS) $(HANDOFF_DIR)/
+	    $(VIEWS_DIR)/pin_report.rst $(CTS_DIR)/scan_chains.rpt $(FILL_DIR)/$(DESIGN).v $(HANDOFF_SDCS) $(HANDOFF_DIR)/
 	cp $(ROUTE_DIR)/route.spef $(HANDOFF_DIR)/$(DESIGN).spef
 	@ls $(HANDOFF_DIR)
 

@@ -40,6 +40,8 @@ Constraints         ``cgh_MODE_CORNER.sdc``      standalone constraints of each
 Clock arrival       ``cgh_CORNER.arrival.tcl``   the mean arrival at the
                                                  registers, per corner
 Pin report          ``pin_report.rst``           the LEF and the final DEF
+Scan chains         ``scan_chains.rpt``          the chains as stitched after
+                                                 the clock tree (section 6)
 =================== ============================ ==============================
 
 Each Liberty model is written in a session that holds only its own mode and

@@ -118,3 +118,15 @@ check-handoff-negative:
 	    echo "check-handoff-negative: budgets counted from the clock pin did not fail"; exit 1; \
 	fi; \
 	echo "check-handoff-negative: budgets counted from the clock pin fail the comparison, as they must"
+
+# ----------------------------------------------------------------------------
+# Reset paths
+# ----------------------------------------------------------------------------
+# The engine's part of each reset path at SS, which the integration notes give
+.PHONY: reset-paths
+
+reset-paths: $(FILL_DIR)/fill.odb
+	SDC_FUNC=constraints/$(DESIGN)_func.sdc RESET_DB=$(FILL_DIR)/fill.odb RESET_SPEF=$(ROUTE_DIR)/route.spef \
+	    $(PNR) -log $(BUILD)/reset_paths.log scripts/reset_paths.tcl > /dev/null 2>&1 \
+	    || { echo "reset-paths: the session stopped"; tail -5 $(BUILD)/reset_paths.log; exit 1; }
+	@sed -n '/^pin /,$$p' $(BUILD)/reset_paths.log
