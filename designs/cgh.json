@@ -78,7 +78,8 @@
       "+test=ctw_guard +seed=5",
       "+test=malformed +seed=6",
       "+test=seed_race +seed=7",
-      "+test=slow_core +seed=8 +core_ns=20.0"
+      "+test=slow_core +seed=8 +core_ns=20.0",
+      "+test=reset_stream +seed=9"
     ]
   },
   "spec": "doc/spec.rst",

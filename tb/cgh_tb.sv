@@ -160,6 +160,7 @@ module cgh_tb;
   real         cfg_phase   = 1.0;
   longint      watchdog    = 4000000;
   longint      released_at = 0;
+  int          lanes       = 2;
 
   // cfg_clk drifts by up to 0.4% between runs and each half period jitters
   // by up to 8 ps, so the two clocks never keep one phase.
@@ -170,6 +171,7 @@ module cgh_tb;
     if (!$value$plusargs("period_ns=%f", clk_period)) clk_period = 0.6896;
     if ($value$plusargs("core_ns=%f", core_period)) clk_period = core_period;
     if ($value$plusargs("max_errors=%d", limit)) error_limit = limit;
+    if (!$value$plusargs("lanes=%d", lanes)) lanes = 2;
     random_seed(longint'(seed) * 64'h100000001B3 + 64'(test_name.len()));
     cfg_period = 5.0 * (1.0 + real'(random_range(-40, 40)) * 1.0e-4);
     cfg_phase  = real'(random_range(100, 4900)) * 0.001;
@@ -1352,6 +1354,89 @@ module cgh_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Run 8: rst_n alone inside a back-to-back stream
+  // --------------------------------------------------------------------------
+  // A minimum-length rst_n cuts subframe 0 in its row pass while the stream
+  // runs on, so the frame marks of subframes 1 and 2 follow the stray beats
+  // of subframe 0 with no gap. No register is written after programming.
+  // Subframe 2 is checked over its first stripes only, to keep the run near
+  // the length of the others, and whole with +whole. With +lanes=1 the run
+  // takes the one-lane case and needs an engine built at one lane.
+  localparam int RESET_BEAT = 275611;
+  localparam int LAST_WORDS = 2048;
+
+  task automatic run_reset_stream();
+    int          entry [2];
+    int          tag   [3];
+    longint      mark  [3];
+    longint      frame;
+    longint      writes;
+    longint      reads;
+    longint      words;
+    int          last_words;
+    string       name;
+
+    frame      = u_stream.subframe_beats();
+    last_words = $test$plusargs("whole") ? HOLO_WORDS : LAST_WORDS;
+    name       = lanes == 1 ? "reset_stream_one_lane" : "reset_stream";
+    watchdog   = 3 * frame + frame * last_words / HOLO_WORDS + 60000;
+    start_run();
+    u_memory.read_mode  = READ_FAST;
+    u_memory.write_mode = WRITE_ALWAYS;
+    set_registers(2, 4, 64'hC3A51F0E6B29D487);
+
+    // Three subframes back to back
+    mark[0] = first_mark_cycle() + 200;
+    for (int i = 1; i < 3; i++) mark[i] = mark[0] + i * frame;
+    void'(u_stream.push_wait(mark[0]));
+    for (int i = 0; i < 3; i++) tag[i] = u_stream.push_subframe(i);
+    wait_start(tag[0]);
+    if (start_of(tag[0]) != mark[0]) fail("frame mark of subframe 0 not at the planned cycle");
+
+    // rst_n in the row pass of subframe 0
+    wait_until(mark[0] + RESET_BEAT);
+    pulse_reset(1, 0, 1);
+    writes = u_memory.writes;
+    reads  = u_memory.reads;
+    words  = u_holo.total_words;
+    note($sformatf("rst_n low from beat %0d to beat %0d of subframe 0", RESET_BEAT,
+                   released_at - mark[0]));
+
+    // Subframe 1 counts F from 0 again, on the programmed configuration
+    expect_subframe($sformatf("%s.0", name), $sformatf("tests/cases/%s.0.hex", name), "", 0,
+                    lanes == 2, entry[0]);
+    expect_subframe($sformatf("%s.1", name), $sformatf("tests/cases/%s.1.hex", name), "", 0,
+                    lanes == 2, entry[1]);
+
+    // Resend, then STREAM from the stray beats
+    check_registers("after rst_n");
+    wait_cycles(2 * GAP_MIN);
+    status_expect(STREAM, "after the stray beats of subframe 0");
+
+    // The cut subframe leaves no field access and no hologram
+    wait_until(mark[1]);
+    if (u_memory.writes != writes || u_memory.reads != reads)
+      fail($sformatf("%0d field writes and %0d reads between rst_n and subframe 1",
+                     u_memory.writes - writes, u_memory.reads - reads));
+    wait_until(mark[1] + 4 * ROW_BEATS + GAP_MIN);
+    if (u_memory.writes == writes)
+      fail($sformatf("no field word in the %0d cycles after the frame mark of subframe 1, %s",
+                     4 * ROW_BEATS + GAP_MIN, "which follows the stray beats with no gap"));
+    wait_until(mark[2]);
+    if (u_holo.total_words != words)
+      fail($sformatf("%0d hologram words between rst_n and the end of subframe 1",
+                     u_holo.total_words - words));
+
+    // Holograms of subframes 1 and 2
+    wait_words(entry[0], HOLO_WORDS, mark[2] + frame + 30000);
+    wait_words(entry[1], last_words, mark[2] + frame + frame * last_words / HOLO_WORDS + 30000);
+    note($sformatf("holograms of subframes 1 and 2 start %0d cycles apart, %0d words of %s checked",
+                   u_holo.first_at[entry[1]] - u_holo.first_at[entry[0]], last_words,
+                   u_holo.name[entry[1]]));
+    status_expect(STREAM, "at the end");
+  endtask
+
+  // --------------------------------------------------------------------------
   // Sequencing
   // --------------------------------------------------------------------------
   initial begin
@@ -1359,17 +1444,20 @@ module cgh_tb;
     u_cfg.write_limit = 4 + int'($floor(8.0 * clk_period / cfg_period));
     u_cfg.core_ack_limit = 3 + int'($ceil((2.0 * clk_period + 0.05) / cfg_period));
     if (injected("latency")) u_cfg.read_limit = 0;
+    u_stream.lanes = lanes;
+    u_memory.lanes = lanes;
     note($sformatf("test %s seed %0d clk %0.4f ns cfg_clk %0.4f ns", test_name, seed, clk_period,
                    cfg_period));
     case (test_name)
-      "workload":    run_workload();
-      "resets":      run_resets();
-      "reset_sweep": run_reset_sweep();
-      "ctw_guard":   run_ctw_guard();
-      "malformed":   run_malformed();
-      "seed_race":   run_seed_race();
-      "slow_core":   run_slow_core();
-      default:       fail($sformatf("unknown test %s", test_name));
+      "workload":     run_workload();
+      "resets":       run_resets();
+      "reset_sweep":  run_reset_sweep();
+      "ctw_guard":    run_ctw_guard();
+      "malformed":    run_malformed();
+      "seed_race":    run_seed_race();
+      "slow_core":    run_slow_core();
+      "reset_stream": run_reset_stream();
+      default:        fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
   end

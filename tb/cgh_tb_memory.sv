@@ -33,6 +33,9 @@ module cgh_tb_memory
   longint      block_from   = -1;
   longint      block_until  = -1;
 
+  // Row order of the field words
+  int          lanes        = 2;
+
   // Held response, with every later one queued behind it. With hold_for
   // set, the hold runs from the request instead of until hold_until, and
   // the paced_rows responses after it leave at most one every pace_gap
@@ -134,7 +137,9 @@ module cgh_tb_memory
   // --------------------------------------------------------------------------
   // Words of one subframe arrive row pair by row pair, stripe by stripe, lane
   // 0 before lane 1, all on one page. A new subframe starts again at order 0.
+  // At one lane they arrive row by row.
   function automatic int write_index(logic [16:0] address);
+    if (lanes == 1) return int'(address[15:6]) * 64 + int'(address[5:0]);
     return int'(address[15:7]) * 128 + int'(address[5:0]) * 2 + int'(address[6]);
   endfunction
 

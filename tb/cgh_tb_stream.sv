@@ -42,6 +42,9 @@ module cgh_tb_stream
   bit              noise       = 1;
   bit              flush_now   = 0;
 
+  // At one lane a subframe has one row per 1,024 beats, in sample 0
+  int              lanes       = 2;
+
   // Command start and end cycles
   longint          start_cycle [int];
   longint          end_cycle   [int];
@@ -66,8 +69,12 @@ module cgh_tb_stream
     return command.tag;
   endfunction
 
+  function automatic int subframe_beats();
+    return lanes == 1 ? 2 * SUBFRAME_BEATS : SUBFRAME_BEATS;
+  endfunction
+
   function automatic int push_subframe(int pattern);
-    return push_beats(pattern, 0, SUBFRAME_BEATS, 1);
+    return push_beats(pattern, 0, subframe_beats(), 1);
   endfunction
 
   function automatic int push_idle(int cycles);
@@ -108,6 +115,14 @@ module cgh_tb_stream
     int          column;
     pair   = beat / ROW_BEATS;
     column = beat % ROW_BEATS;
+    if (lanes == 1) begin
+      // Sample 1 carries the inverted amplitude, which the engine must ignore
+      for (int color = 0; color < 3; color++) begin
+        value[16*color +: 8]     = amplitude(pattern, color, beat / ROW_BEATS, column);
+        value[16*color + 8 +: 8] = ~amplitude(pattern, color, beat / ROW_BEATS, column);
+      end
+      return value;
+    end
     for (int color = 0; color < 3; color++)
       for (int sample = 0; sample < 2; sample++)
         value[16*color + 8*sample +: 8] = amplitude(pattern, color, 2 * pair + sample, column);

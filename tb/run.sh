@@ -29,6 +29,7 @@ runs=(
   "+test=malformed +seed=6"
   "+test=seed_race +seed=7"
   "+test=slow_core +seed=8 +core_ns=20.0"
+  "+test=reset_stream +seed=9"
 )
 if [ $# -gt 0 ]; then
   runs=("$@")
