@@ -79,7 +79,8 @@
       "+test=malformed +seed=6",
       "+test=seed_race +seed=7",
       "+test=slow_core +seed=8 +core_ns=20.0",
-      "+test=reset_stream +seed=9"
+      "+test=reset_stream +seed=9",
+      "+test=pass_phase +seed=10"
     ]
   },
   "spec": "doc/spec.rst",

@@ -1437,6 +1437,91 @@ module cgh_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Run 9: late row passes in a back-to-back stream
+  // --------------------------------------------------------------------------
+  // Three subframes back to back with both memory ports at the worst case of
+  // their contract. The write pattern is high in the cycles c with
+  // (c - mark + phase) mod 40 at 32 or more, where mark is the frame mark of
+  // subframe 0, and moves by 8 cycles a subframe. At phases 34 to 41 the last
+  // field word of subframe 1 meets a low stretch and is accepted 28 cycles
+  // later after its last beat than that of subframe 0, just after a block
+  // boundary of the column pipelines. The column pass of subframe 1 may then
+  // start later by that lateness only. PASS_PHASE is the middle of that
+  // window, and +phase=N sets another phase.
+  localparam int PASS_PHASE = 37;
+
+  // Last field word of each row pass
+  longint row_end [$];
+
+  always @(posedge clk)
+    if (rst_n && ctw_valid && ctw_ready && ctw_addr[15:0] == {10'd1023, 6'd63})
+      row_end.push_back(longint'(cycle));
+
+  task automatic run_pass_phase();
+    int     entry    [3];
+    int     tag      [3];
+    longint mark     [3];
+    longint ended    [3];
+    longint loaded   [3];
+    longint interval [2];
+    longint bound    [2];
+    int     phase;
+
+    watchdog = 1700000;
+    if (!$value$plusargs("phase=%d", phase)) phase = PASS_PHASE;
+    start_run();
+    u_memory.read_mode  = READ_WORST;
+    u_memory.write_mode = WRITE_WORST;
+    set_registers(0, 5, 64'h2F8E61D4A90B735C);
+
+    for (int i = 0; i < 3; i++)
+      expect_subframe($sformatf("pass_phase.%0d", i), $sformatf("tests/cases/pass_phase.%0d.hex", i),
+                      "", 0, 1, entry[i]);
+
+    mark[0] = first_mark_cycle() + 200;
+    for (int i = 1; i < 3; i++) mark[i] = mark[0] + i * SUBFRAME_BEATS;
+    u_memory.ready_phase = int'(((longint'(phase) - mark[0]) % 40 + 40) % 40);
+    row_end.delete();
+    u_memory.stripe_loaded.delete();
+    void'(u_stream.push_wait(mark[0]));
+    for (int i = 0; i < 3; i++) tag[i] = u_stream.push_subframe(i);
+    wait_start(tag[0]);
+    if (start_of(tag[0]) != mark[0]) fail("frame mark of subframe 0 not at the planned cycle");
+
+    wait_words(entry[0], HOLO_WORDS, mark[0] + 2 * SUBFRAME_BEATS + 20000);
+    wait_words(entry[1], HOLO_WORDS, mark[1] + 2 * SUBFRAME_BEATS + 20000);
+    wait_words(entry[2], 256, mark[2] + SUBFRAME_BEATS + 40000);
+    if (row_end.size() != 3 || u_memory.stripe_loaded.size() != 3) begin
+      fail($sformatf("%0d row passes ended and %0d stripes 0 loaded, expected 3 each",
+                     row_end.size(), u_memory.stripe_loaded.size()));
+      return;
+    end
+
+    // Row pass ends and column pass intervals, from the last beats
+    for (int i = 0; i < 3; i++) begin
+      ended[i]  = row_end[i] - (mark[i] + SUBFRAME_BEATS - 1);
+      loaded[i] = u_memory.stripe_loaded[i] - (mark[i] + SUBFRAME_BEATS - 1);
+      note($sformatf("subframe %0d at phase %0d: row pass ended %0d, stripe 0 loaded %0d, %s %0d",
+                     i, phase, ended[i], loaded[i], "first hologram word",
+                     u_holo.first_at[entry[i]] - (mark[i] + SUBFRAME_BEATS - 1)));
+    end
+    for (int i = 0; i < 2; i++) begin
+      interval[i] = u_holo.first_at[entry[i + 1]] - u_holo.first_at[entry[i]];
+      bound[i]    = SUBFRAME_BEATS + (ended[i + 1] > ended[i] ? ended[i + 1] - ended[i] : 0);
+      note($sformatf("first hologram words of subframes %0d and %0d %0d cycles apart, at most %0d",
+                     i, i + 1, interval[i], bound[i]));
+    end
+    note($sformatf("last hologram words of subframes 0 and 1 %0d cycles apart",
+                   u_holo.last_at[entry[1]] - u_holo.last_at[entry[0]]));
+    for (int i = 0; i < 2; i++)
+      if (interval[i] > bound[i])
+        fail($sformatf("column passes of subframes %0d and %0d start %0d cycles apart, %s %0d (%s)",
+                       i, i + 1, interval[i], "over", bound[i],
+                       "524,288 and the cycles by which the later row pass ended later"));
+    status_expect(0, "at the end");
+  endtask
+
+  // --------------------------------------------------------------------------
   // Sequencing
   // --------------------------------------------------------------------------
   initial begin
@@ -1457,6 +1542,7 @@ module cgh_tb;
       "seed_race":    run_seed_race();
       "slow_core":    run_slow_core();
       "reset_stream": run_reset_stream();
+      "pass_phase":   run_pass_phase();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

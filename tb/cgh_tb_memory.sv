@@ -33,6 +33,10 @@ module cgh_tb_memory
   longint      block_from   = -1;
   longint      block_until  = -1;
 
+  // The worst write pattern is high in cycles c with (c + ready_phase) mod 40
+  // at 32 or more
+  int          ready_phase  = 0;
+
   // Row order of the field words
   int          lanes        = 2;
 
@@ -71,11 +75,13 @@ module cgh_tb_memory
   longint          pair_start_at = -1;
   longint          last_word_at [2];
   int              last_word_count [2];
+  longint          stripe_loaded [$];
   int              outstanding  = 0;
   int              outstanding_peak = 0;
 
   localparam int QUEUE = 128;
   logic [255:0]    queue_data [QUEUE];
+  logic [16:0]     queue_addr [QUEUE];
   longint          queue_due  [QUEUE];
   bit              queue_held [QUEUE];
   int              queue_head  = 0;
@@ -182,7 +188,7 @@ module cgh_tb_memory
     end
     case (write_mode)
       WRITE_ALWAYS: return 1'b1;
-      WRITE_WORST:  return (next_cycle % 40) >= 32;
+      WRITE_WORST:  return ((next_cycle + ready_phase) % 40) >= 32;
       default: begin
         if (low_left > 0) begin
           low_left--;
@@ -298,6 +304,7 @@ module cgh_tb_memory
         due_last = due;
         if (queue_count < QUEUE) begin
           queue_data[(queue_head + queue_count) % QUEUE] = field[ctr_req_addr];
+          queue_addr[(queue_head + queue_count) % QUEUE] = ctr_req_addr;
           queue_due[(queue_head + queue_count) % QUEUE]  = due;
           queue_held[(queue_head + queue_count) % QUEUE] = held;
           queue_count++;
@@ -332,6 +339,7 @@ module cgh_tb_memory
         if (paced_left > 0) paced_left--;
         if (queue_held[queue_head]) paced_left = paced_rows;
         response_at = now + 1;
+        if (queue_addr[queue_head][15:0] == {10'd1023, 6'd0}) stripe_loaded.push_back(now + 1);
         queue_head  = (queue_head + 1) % QUEUE;
         queue_count--;
       end else begin

@@ -30,6 +30,7 @@ runs=(
   "+test=seed_race +seed=7"
   "+test=slow_core +seed=8 +core_ns=20.0"
   "+test=reset_stream +seed=9"
+  "+test=pass_phase +seed=10"
 )
 if [ $# -gt 0 ]; then
   runs=("$@")
