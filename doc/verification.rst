@@ -67,16 +67,18 @@ Run                              Cycles     Checks
                                             frame mark. ``+lanes=1`` runs the one-lane case
                                             on an engine built at one lane, outside the
                                             sign-off list.
-``pass_phase``                   1,586,149  three contiguous subframes with memory at the
-                                 (fails)    contract's worst case and the write pattern at
+``pass_phase``                   1,585,179  three contiguous subframes with memory at the
+                                            contract's worst case and the write pattern at
                                             phase 37 from the first frame mark, where the
                                             last field word of the second subframe is
                                             accepted 28 cycles later after its last beat
                                             than that of the first. First hologram words of
                                             consecutive subframes at most 524,288 cycles
-                                            apart plus that lateness, holograms as in
-                                            ``workload``. Fails on the RTL of ``319c8a8``
-                                            with 525,312 cycles, an idle block between the
+                                            apart plus that lateness (524,316 on the RTL
+                                            of ``2555bea``), holograms as in ``workload``
+                                            but with the spacing between column pairs left
+                                            free. The RTL of ``319c8a8`` failed it with
+                                            525,312 cycles, an idle block between the
                                             passes.
 ================================ ========== ===============================================
 

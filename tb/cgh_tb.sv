@@ -1446,8 +1446,10 @@ module cgh_tb;
   // field word of subframe 1 meets a low stretch and is accepted 28 cycles
   // later after its last beat than that of subframe 0, just after a block
   // boundary of the column pipelines. The column pass of subframe 1 may then
-  // start later by that lateness only. PASS_PHASE is the middle of that
-  // window, and +phase=N sets another phase.
+  // start later by that lateness only. The stall for it also holds back the
+  // last columns of subframe 0, so the spacing between column pairs is left
+  // free. PASS_PHASE is the middle of that window, and +phase=N sets another
+  // phase.
   localparam int PASS_PHASE = 37;
 
   // Last field word of each row pass
@@ -1474,9 +1476,11 @@ module cgh_tb;
     u_memory.write_mode = WRITE_WORST;
     set_registers(0, 5, 64'h2F8E61D4A90B735C);
 
-    for (int i = 0; i < 3; i++)
+    for (int i = 0; i < 3; i++) begin
       expect_subframe($sformatf("pass_phase.%0d", i), $sformatf("tests/cases/pass_phase.%0d.hex", i),
                       "", 0, 1, entry[i]);
+      u_holo.free_pair_spacing(entry[i]);
+    end
 
     mark[0] = first_mark_cycle() + 200;
     for (int i = 1; i < 3; i++) mark[i] = mark[0] + i * SUBFRAME_BEATS;

@@ -32,6 +32,7 @@ module cgh_tb_holo
   bit          two_files   [SLOTS];
   bit          early_ok    [SLOTS];
   bit          strict      [SLOTS];
+  bit          pair_free   [SLOTS];
   logic [63:0] skip        [SLOTS];
   int          words       [SLOTS];
   int          compared    [SLOTS];
@@ -59,6 +60,7 @@ module cgh_tb_holo
       two_files[i] = 0;
       early_ok[i] = 0;
       strict[i]   = 0;
+      pair_free[i] = 0;
       skip[i]     = '0;
       words[i]    = 0;
       compared[i] = 0;
@@ -108,6 +110,13 @@ module cgh_tb_holo
   // Stripes left out of the comparison
   function automatic void skip_stripes(int entry, logic [63:0] stripes);
     skip[entry] = stripes;
+  endfunction
+
+  // Exact timing within each column pair only. A stall before the next pass
+  // holds back the last columns of a pass, and the spacing between pairs has
+  // no stated value.
+  function automatic void free_pair_spacing(int entry);
+    pair_free[entry] = 1;
   endfunction
 
   // Subframes lost to rst_n
@@ -184,7 +193,8 @@ module cgh_tb_holo
       if (index % 16 != 0 && now != word_at + 1)
         fail($sformatf("hologram %s word %0d not in the cycle after the previous word",
                        name[current], index));
-      if (index % 16 == 0 && now - column_at != ((index / 16) % 2 == 1 ? spacing : 1024 - spacing))
+      if (index % 16 == 0 && !(pair_free[current] && (index / 16) % 2 == 0) &&
+          now - column_at != ((index / 16) % 2 == 1 ? spacing : 1024 - spacing))
         fail($sformatf("hologram %s column %0d starts %0d cycles after the previous one",
                        name[current], index / 16, now - column_at));
     end
