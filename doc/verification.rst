@@ -54,19 +54,21 @@ Run                              Cycles     Checks
 ``slow_core``                    about      ``clk`` at 20 ns, STATUS cleared and read back
                                  12,000     at once, minimum resets, ``STATUS`` clears
                                             meeting events, ``STATUS`` read age
-``reset_stream``                 531,198    ``rst_n`` alone at its minimum length at beat
-                                 (fails)    275,611 of the first of three contiguous
+``reset_stream``                 1,642,500  ``rst_n`` alone at its minimum length at beat
+                                            275,611 of the first of three contiguous
                                             subframes, with no register written after it.
                                             The next frame mark, right after the stray
                                             beats, must be accepted, the cut subframe leaves
                                             no field access and no hologram and sets
                                             ``STREAM``, and the next hologram is checked
                                             whole and the last over 2,048 words, with F
-                                            counted from 0 after ``rst_n``. Fails on the RTL
-                                            of ``319c8a8``, which accepts neither later
-                                            frame mark. ``+lanes=1`` runs the one-lane case
-                                            on an engine built at one lane, outside the
-                                            sign-off list.
+                                            counted from 0 and page 0 after ``rst_n``. The
+                                            RTL of ``319c8a8`` failed it at cycle 531,198,
+                                            accepting neither later frame mark. ``+whole``
+                                            checks the last hologram whole (2,101,250
+                                            cycles), and ``+lanes=1`` runs the one-lane
+                                            case on an engine built at one lane, outside
+                                            the sign-off list.
 ``pass_phase``                   1,585,179  three contiguous subframes with memory at the
                                             contract's worst case and the write pattern at
                                             phase 37 from the first frame mark, where the

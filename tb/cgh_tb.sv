@@ -1422,10 +1422,15 @@ module cgh_tb;
     if (u_memory.writes == writes)
       fail($sformatf("no field word in the %0d cycles after the frame mark of subframe 1, %s",
                      4 * ROW_BEATS + GAP_MIN, "which follows the stray beats with no gap"));
+    if (u_memory.write_page != 0)
+      fail("subframe 1 writes page 1, where the first subframe after rst_n writes page 0");
     wait_until(mark[2]);
     if (u_holo.total_words != words)
       fail($sformatf("%0d hologram words between rst_n and the end of subframe 1",
                      u_holo.total_words - words));
+    wait_until(mark[2] + 4 * ROW_BEATS + GAP_MIN);
+    if (u_memory.write_page != 1)
+      fail("subframe 2 writes page 0, where the page toggles after the complete subframe 1");
 
     // Holograms of subframes 1 and 2
     wait_words(entry[0], HOLO_WORDS, mark[2] + frame + 30000);
