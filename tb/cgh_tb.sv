@@ -1522,6 +1522,12 @@ module cgh_tb;
     end
     note($sformatf("last hologram words of subframes 0 and 1 %0d cycles apart",
                    u_holo.last_at[entry[1]] - u_holo.last_at[entry[0]]));
+
+    // A change of the row pipeline's latency can move the window away from
+    // PASS_PHASE, and the run would then no longer reach its case
+    if (phase == PASS_PHASE && ended[1] <= ended[0])
+      fail($sformatf("row pass of subframe 1 ended %0d cycles after its last beat, %s %0d",
+                     ended[1], "no later than that of subframe 0 at", ended[0]));
     for (int i = 0; i < 2; i++)
       if (interval[i] > bound[i])
         fail($sformatf("column passes of subframes %0d and %0d start %0d cycles apart, %s %0d (%s)",
