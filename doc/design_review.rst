@@ -80,9 +80,11 @@ R-1   Subframe 1 stops after 100,000 beats,  serious  The page toggles only afte
       overwrites page 0 while column pass 0           a discarded subframe is restarted for     and right
       still reads it                                  its successor (spec 6.1)
 R-2   Stripe 0 loaded 32 cycles late: the    serious  At a block boundary the pipelines stall   Run with stripe 0 late at the end
-      flush rule let 32 idle samples in,              once the next valid subframe's row pass   of a pass: both holograms right,
-      so the next column started off its              has ended, and idle samples enter only    ``subframe_cycles`` grows by the
-      block and two columns were wrong                in whole blocks (spec 6.2)                lateness only
+      flush rule let 32 idle samples in,              while the next valid subframe waits for   of a pass, and ``pass_phase`` with
+      so the next column started off its              the end of its row pass or its stripe 0,  a row pass that ends after the
+      block and two columns were wrong                and idle samples enter only in whole      boundary: holograms right, the
+                                                      blocks (spec 6.2)                         interval grows by the lateness
+                                                                                                only
 R-3   ``ctw_ready`` low 32, high 1, again:   serious  After each low period ``ctw_ready`` must  ``ctw_ready`` run at the contract's
       the chip keeps the stated limit but             stay high at least 8 cycles, which bounds edge (low 32, high 8, repeated)
       accepts a quarter of the words                  the queue at 6 words (interface 3.1)

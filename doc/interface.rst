@@ -111,7 +111,8 @@ the same cycle as a write to its address, or earlier, returns the old data.
 
 While ``ctr_req_valid`` is high the chip must accept at least one request in
 every 7 consecutive cycles, and must return each response within 400 cycles of
-its request. At this rate no stripe is ever late. A slower memory stalls the
+its request. At this rate no stripe after the first is ever late (spec
+section 5.6). A slower memory stalls the
 column pipelines, and a much slower one ends column passes early
 (``STATUS.COL_DISCARD``). The engine holds at most 64 requests outstanding. A
 response with no request outstanding is ignored and sets ``STATUS.RSP_ERR``.

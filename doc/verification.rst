@@ -19,8 +19,8 @@ checks of every protocol rule of the datasheet on the engine's side, the
 word with the model's case at its address.
 
 The runs are listed below, as ``designs/cgh.json`` gives them to the sign-off
-command. The cycle counts are those of the runs on the RTL before the
-``slow_core`` run was added, which added about 12,000 cycles.
+command. The cycle counts are those of the runs on the RTL of ``cee4304``
+(``tb/run.sh``).
 
 ================================ ========== ===============================================
 Run                              Cycles     Checks
@@ -30,13 +30,13 @@ Run                              Cycles     Checks
                                             contract's worst case (reads 1 in 7 with 400
                                             cycles of latency, writes low 32 and high 8),
                                             two holograms in full, ``subframe_cycles``
-``resets``                       1,607,626  ``rst_n`` and ``cfg_rst_n`` alone in traffic,
+``resets``                       1,607,664  ``rst_n`` and ``cfg_rst_n`` alone in traffic,
                                             an access in the first cycle after each, the
                                             programmed color used after ``rst_n``, a
                                             ``ROW_SHIFT`` write in the first cycle after
                                             ``rst_n`` reaching the core
-``reset_sweep`` (two seeds)      81,504     resets at minimum length, alone and together,
-                                 71,402     swept over every cycle of a register transfer,
+``reset_sweep`` (two seeds)      93,945     resets at minimum length, alone and together,
+                                 87,815     swept over every cycle of a register transfer,
                                             from random traffic and with every enable low,
                                             a frame mark after each core reset, a read
                                             held through ``rst_n``, ``STATUS`` clears
@@ -45,14 +45,14 @@ Run                              Cycles     Checks
                                             guard ending a pass early, the next subframe
                                             right under the contract's write pattern, the
                                             columns that leave after the guard
-``malformed``                    1,702,666  early and late frame mark, missing row mark,
+``malformed``                    1,702,654  early and late frame mark, missing row mark,
                                             short gap, the truncated subframe whose page an
                                             older pass still reads, paced read responses
 ``seed_race``                    1,578,222  ``SEED_HI`` racing a frame mark (one seed whole),
                                             ``SEED_LO`` alone, the register map, W1C, a late
                                             stripe 0
-``slow_core``                    about      ``clk`` at 20 ns, STATUS cleared and read back
-                                 12,000     at once, minimum resets, ``STATUS`` clears
+``slow_core``                    911        ``clk`` at 20 ns, STATUS cleared and read back
+                                            at once, minimum resets, ``STATUS`` clears
                                             meeting events, ``STATUS`` read age
 ``reset_stream``                 1,642,500  ``rst_n`` alone at its minimum length at beat
                                             275,611 of the first of three contiguous
@@ -319,4 +319,8 @@ would pass all three. The Liberty check compares each arc at one slew
 and the hand-off loads only. Flat timing uses the flow's own extraction, one
 rule set for SS and FF and no crosstalk.
 At ``LANES = 1`` the RTL elaborates and the unit benches of the front end and
-the corner turn pass, but the top-level testbench runs only at two lanes.
+the corner turn pass. The top-level testbench's sign-off runs are at two
+lanes. Its ``reset_stream`` run with ``+lanes=1`` passes on an engine built
+at one lane, which the sign-off command cannot build from its bench list, so
+that run is made by hand on a copy of ``tb/cgh_tb.sv`` with ``LANES`` set to
+1 and is not in any automated check.
