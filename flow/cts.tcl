@@ -192,7 +192,10 @@ unset_case_analysis [get_ports $scan_enable]
 # stream registers, which the tree builder does not see. The tree gives each
 # group leaves of its own, so while the groups' mean arrivals at SS stand
 # further apart than stream_balance, the late group's leaves are made one
-# size larger, or else the early group's one size smaller.
+# size larger. Where they are at the largest size already, they are fed
+# once from the net one level up. Only then is the early group's leaves made
+# smaller, because that delays both groups against the other port registers,
+# whose mean the port skew counts from.
 proc stream_clock_pins {pattern} {
     set pins {}
     foreach inst [get_cells -hierarchical $pattern] {
@@ -238,10 +241,27 @@ proc resize_leaves {leaves sizes step} {
     return $changed
 }
 
+# Each leaf buffer is fed from the input net of its own driver
+proc lift_leaves {leaves} {
+    set block [ord::get_db_block]
+    set lifted 0
+    foreach leaf $leaves {
+        set input [[$block findInst $leaf] findITerm A]
+        set parent [clock_driver [$input getNet]]
+        if {$parent eq "" || ![regexp {^BUF} [[$parent getMaster] getName]]} continue
+        set feed [[$parent findITerm A] getNet]
+        $input disconnect
+        $input connect $feed
+        incr lifted
+    }
+    return $lifted
+}
+
 set balance_corner [lindex [dict keys $corners] 0]
 set west_pins [stream_clock_pins $stream_west]
 set east_pins [stream_clock_pins $stream_east]
-for {set round 0} {$round < 6} {incr round} {
+set lifted 0
+for {set round 0} {$round < 8} {incr round} {
     estimate_parasitics -placement
     set west_mean [mean_late_arrival $west_pins $balance_corner $core_clock]
     set east_mean [mean_late_arrival $east_pins $balance_corner $core_clock]
@@ -253,8 +273,13 @@ for {set round 0} {$round < 6} {incr round} {
     } else {
         lassign [list $west_pins $east_pins] late_pins early_pins
     }
-    if {[resize_leaves [stream_leaves $late_pins] $stream_leaf_sizes 1] == 0 &&
-        [resize_leaves [stream_leaves $early_pins] $stream_leaf_sizes -1] == 0} break
+    if {[resize_leaves [stream_leaves $late_pins] $stream_leaf_sizes 1] > 0} continue
+    if {!$lifted} {
+        set lifted [lift_leaves [stream_leaves $late_pins]]
+        puts "cts: $lifted stream leaves fed one level up"
+        if {$lifted} continue
+    }
+    if {[resize_leaves [stream_leaves $early_pins] $stream_leaf_sizes -1] == 0} break
 }
 detailed_placement
 
