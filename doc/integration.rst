@@ -228,19 +228,22 @@ um and 72 M9 straps of each net over the pair.
 
 Every flip-flop is a scan flip-flop. The 17 chains, stitched along the clock
 tree so that neighbours in a chain mostly share a clock driver, are listed
-below. ASAP7's scan flip-flop has only an inverted output, so a chain
-is inverting where it holds an odd number of inversions.
+below as the layout of run 36, which the current tree stage builds, holds
+them (run 35 had the same). ASAP7's scan flip-flop passes its
+inverted output on, so a chain of an odd number of flip-flops gives its
+``scan_in`` bit inverted at ``scan_out``.
 
-====== ============= ========== ==============
-Chains Clock         Length     ``scan_out``
-====== ============= ========== ==============
-16     ``clk``       2,306      true
-1      ``cfg_clk``   155        inverted
-====== ============= ========== ==============
+=============== ============= ========== ==============
+Chains          Clock         Length     ``scan_out``
+=============== ============= ========== ==============
+0 to 6, 8 to 14 ``clk``       2,363      inverted
+7, 15           ``clk``       2,364      true
+16              ``cfg_clk``   155        inverted
+=============== ============= ========== ==============
 
-The chain of each ``scan_in`` bit, and its polarity, stand in the layout's
-chain report (``build/cgh/cts/scan_chains.rpt``). ``make check-scan`` shifts
-a sequence through every chain of the routed netlist. ``scan_en`` must be low
+The package's chain report (``scan_chains.rpt``) gives the same for each
+chain, with its first and last flip-flop. ``make check-scan`` shifts a
+sequence through every chain of the routed netlist. ``scan_en`` must be low
 in functional mode.
 
 The functional models have no arc from ``scan_in``, and their arcs to
@@ -274,14 +277,15 @@ reset pin enters only the first stage of two-flop synchronizers, listed
 below, and the synchronized reset is synchronous from there on, so the chip
 may assert and release the pins at any time. The table gives the engine's
 own part of each path at SS, from the pin through the setup time of the
-first stage, as timed on run 16's extracted layout.
+first stage, as ``make reset-paths`` times it on the extracted layout of run
+36, which the current flow builds.
 
 ============== =============================== =========== ===============
 Pin            First stage                     Clock       Engine's part
 ============== =============================== =========== ===============
-``rst_n``      ``u_reset_core.stage[0]``       ``clk``     50.6 ps
-``cfg_rst_n``  ``u_reset_cfg_core.stage[0]``   ``clk``     48.6 ps
-``cfg_rst_n``  ``u_reset_cfg.stage[0]``        ``cfg_clk`` 48.3 ps
+``rst_n``      ``u_reset_core.stage[0]``       ``clk``     49.4 ps
+``cfg_rst_n``  ``u_reset_cfg_core.stage[0]``   ``clk``     60.3 ps
+``cfg_rst_n``  ``u_reset_cfg.stage[0]``        ``cfg_clk`` 61.9 ps
 ============== =============================== =========== ===============
 
 In both modes the engine's constraints bound each reset path to one core
@@ -291,7 +295,7 @@ asynchronous input has no hold requirement. The chip must keep this bound
 over the whole path from its own reset source to the first stage. It
 constrains its part to each pin in the same way, with
 ``set_max_delay -ignore_clock_latency`` and ``set_false_path -hold``, and
-with a bound of at most 639 ps, which is 689.6 ps less the largest part
+with a bound of at most 627 ps, which is 689.6 ps less the largest part
 inside the engine.
 
 The models of both modes carry no hold arc for the resets. They do carry a
@@ -312,16 +316,28 @@ Reset          Minimum length
 ``cfg_rst_n``  4 ``cfg_clk`` cycles and 8 ``clk`` cycles
 ============== ============================================
 
+The stream goes on through a reset of either instance, and an instance
+whose ``rst_n`` ends takes the next subframe of the stream with no gap
+needed before it (interface section 5.3).
+
 8. Open Items
 =============
 
-``signoff/pending`` is empty. The engine and the joint level each passed a
-whole sign-off run on the layouts that the hand-off is built from, in the
-``make signoff`` from a clean checkout of runs 24 and 25, with every check
-of the project passing, and with the release bars (runs 21 and 20). The
-margins that the chip should know are hold at FF, +6.0 ps in both modes at
-a stripe-buffer macro's write-data pin, and setup at SS, +38.7 ps inside
-the engine. Timing to and from the macros and the macros' share of power
-and drop rest on their abstract, typical-only models and are estimates.
-The sign-off's DRC ran its deck on a draw of each die's windows, not on the
-whole die (``runs/signoff-10.rst``, section 4).
+Release 1.1 passed a whole sign-off at the engine and the joint level in
+the ``make signoff`` from a clean checkout of runs 32 and 33, with every
+check of the project passing and without the release bars. Its margins
+that the chip should know are hold at FF, +6.6 ps in the functional mode
+and +4.5 ps in the shift mode, both from input ports, and setup at SS,
++40.4 ps inside the engine.
+
+The current RTL and flow are not signed off. ``make signoff`` of the
+mended RTL (run 35) failed the engine's port register skew, 37.6 ps at SS
+against 34.5 ps, and the tree stage that mends it has been judged only on a
+trial (run 36). ``signoff/pending`` lists these misses. On run 35 the
+engine's sign-off gave hold +6.2 ps at FF in both modes, at a stripe-buffer
+macro's write-data pin, and setup +31.0 ps at SS. The figures of sections 6
+and 7 are those of run 36's layout.
+
+Timing to and from the macros and the macros' share of power and drop rest
+on their abstract, typical-only models and are estimates. The sign-off's
+DRC ran its deck on a draw of each die's windows, not on the whole die.

@@ -65,6 +65,10 @@ Run   Record                      Stage        WNS (ps)  TNS (ps) Hold     Overf
 31    ``signoff-12.rst``          sign-off     +40.4     0        +4.5     --         0     23,594               135,529 + 809,988 fillers
 32    ``signoff-12.rst``          sign-off     +40.4     0        +4.5     --         0     23,594               135,529 + 809,988 fillers
 33    ``signoff-12.rst``          sign-off     +22.6     0        +24.5    --         0     165                  1,607 + 2 engines
+34    ``rtl-5.rst``               fill, GDS    +23.2     0        +8.2     0          0     23,555               134,943 + 811,463 fillers
+34    ``rtl-5.rst``               sign-off     +31.0     0        +6.2     --         --    23,555               134,943 + 811,463 fillers
+35    ``signoff-13.rst``          sign-off     +31.0     0        +6.2     --         0     23,555               134,943 + 811,463 fillers
+36    ``signoff-13.rst``          fill, GDS    +47.1     0        +6.2     0          0     23,470               133,641 + 814,209 fillers
 ===== =========================== ============ ========= ======== ======== ========== ===== ==================== ==================
 
 The synthesis slack is the synthesis tool's estimate with ideal clocks and
@@ -116,4 +120,9 @@ only its ``levels`` check, which reads that verdict. Run 31 is ``make
 signoff`` of ``95ebc82``, with the gated register-file clocks of
 ``rtl-4.rst``, stopped after the engine's sign-off, whose goals check failed
 only on a pending row with no miss under it. Runs 32 and 33 are ``make
-signoff`` of ``658bbe6``, which removed that row, on the same layout.
+signoff`` of ``658bbe6``, which removed that row, on the same layout. Run
+34 is a trial of ``2555bea``, the tap and column-control mends of
+``rtl-5.rst``, with ``signoff run --only slack,electrical``. Run 35 is the
+engine's part of ``make signoff`` of ``cee4304`` on the same layout, which
+failed only its clocks check, and run 36 a trial of the tree stage of
+``e43c4f3`` that mends it, on the same synthesized netlist.
