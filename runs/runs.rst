@@ -69,6 +69,8 @@ Run   Record                      Stage        WNS (ps)  TNS (ps) Hold     Overf
 34    ``rtl-5.rst``               sign-off     +31.0     0        +6.2     --         --    23,555               134,943 + 811,463 fillers
 35    ``signoff-13.rst``          sign-off     +31.0     0        +6.2     --         0     23,555               134,943 + 811,463 fillers
 36    ``signoff-13.rst``          fill, GDS    +47.1     0        +6.2     0          0     23,470               133,641 + 814,209 fillers
+37    ``signoff-14.rst``          sign-off     +50.4     0        +3.0     --         0     23,470               133,641 + 814,209 fillers
+38    ``signoff-14.rst``          sign-off     +37.2     0        +24.6    --         0     165                  1,607 + 2 engines
 ===== =========================== ============ ========= ======== ======== ========== ===== ==================== ==================
 
 The synthesis slack is the synthesis tool's estimate with ideal clocks and
@@ -125,4 +127,6 @@ signoff`` of ``658bbe6``, which removed that row, on the same layout. Run
 ``rtl-5.rst``, with ``signoff run --only slack,electrical``. Run 35 is the
 engine's part of ``make signoff`` of ``cee4304`` on the same layout, which
 failed only its clocks check, and run 36 a trial of the tree stage of
-``e43c4f3`` that mends it, on the same synthesized netlist.
+``e43c4f3`` that mends it, on the same synthesized netlist. Runs 37 and 38
+are ``make signoff`` of ``4bfc8b3``, release 1.2, whose layout equals run
+36's by checksum, and both levels signed off.
