@@ -59,15 +59,15 @@ the model's cell delays by 5% as it does its own cells.
 ``make check-liberty`` times the routed engine flat and its model under the
 same constraints in each mode and at each corner, and compares the setup and
 hold slack of every port at each of its clocks, against a limit of 10 ps.
-The worst differences on the layout of run 32 are given below (release 1.0,
-run 16: 0.53, 0.36 and 0.34 ps functional, 0.66, 0.45 and 0.35 ps shift).
+The worst differences on the layout of run 37 are given below (release 1.1,
+run 32: 0.74, 0.54 and 0.42 ps in both modes).
 
 ====== ============== ==============
 Corner Functional     Shift
 ====== ============== ==============
-SS     0.74 ps        0.74 ps
-TT     0.54 ps        0.54 ps
-FF     0.42 ps        0.42 ps
+SS     0.64 ps        0.64 ps
+TT     0.39 ps        0.39 ps
+FF     0.33 ps        0.32 ps
 ====== ============== ==============
 
 2. Placement and Abutment
@@ -97,19 +97,20 @@ it.
 ====== ================== ===================== =====================
 Corner ``clk`` mean (ps)  ``cfg_clk`` mean (ps) ``clk`` insertion (ps)
 ====== ================== ===================== =====================
-SS     267.2              85.3                  325.5 (limit 380)
-TT     206.2              64.5                  --
-FF     172.1              52.9                  211.4
+SS     259.7              73.5                  336.1 (limit 380)
+TT     198.7              56.4                  --
+FF     164.8              47.1                  215.7
 ====== ================== ===================== =====================
 
 The Liberty models hold the insertion as clock tree path arcs of the clock
-pins. The skew of ``clk`` is 47.4 ps at SS and 37.0 ps at FF, and the skew
-between the west and east stream registers 13.2 ps at SS and 12.8 ps at FF
-(run 32, ``make check-clock``). Release 1.0's layout (runs 16 and 24) had
-a mean ``clk`` arrival of 272.4 ps at SS, 209.0 ps at TT and 173.3 ps at FF,
-so a chip that takes release 1.1 in place of 1.0 moves the registers that
-it balances against the engine's by 1.2 to 5.2 ps earlier, or keeps them and
-spends that much of its margin. The tree stage sizes the stream registers'
+pins. The skew of ``clk`` is 58.9 ps at SS and 45.3 ps at FF, and the skew
+between the west and east stream registers 9.5 ps at SS and 8.9 ps at FF
+(run 37, ``make check-clock``). Release 1.1's layout (run 32) had a mean
+``clk`` arrival of 267.2 ps at SS, 206.2 ps at TT and 172.1 ps at FF, and a
+mean ``cfg_clk`` arrival of 85.3, 64.5 and 52.9 ps. A chip that takes release
+1.2 in place of 1.1 therefore moves the registers that it balances against
+the engine's by 7.3 to 7.5 ps earlier on ``clk`` and 5.8 to 11.8 ps earlier
+on ``cfg_clk``, or keeps them and spends that much of its margin. The tree stage sizes the stream registers'
 leaves to hold that skew, because hold across an abutted joint rests on it.
 
 4. Port Budgets
@@ -134,8 +135,8 @@ A level above times these budgets against a virtual clock that arrives with
 the engine's registers: its own clock path to the engine's clock pin plus
 the mean arrival of section 3. The joint level ``cgh_pair`` does so with
 virtual clocks ``clk`` and ``cfg_clk`` at the branch to each copy plus the
-engine's arrival, both measured by its layout at each corner (388.5 ps for
-``clk`` at SS in run 33, of which 121.3 ps is the branch), while its real
+engine's arrival, both measured by its layout at each corner (368.7 ps for
+``clk`` at SS in run 38, of which 109.0 ps is the branch), while its real
 trees are ``clk_pair`` and ``cfg_clk_pair`` (spec section 11). Timed from
 the clock pin instead, every budget would lose the engine's insertion.
 
@@ -153,19 +154,19 @@ its mode with their reasons, and times every port against a virtual clock
 register at the file's corner. The early arrival is the minimum latency and
 the late arrival the maximum, as the flow counts them. The latencies of both
 modes are the same and are given below, from ``make handoff`` on the layout
-of run 32.
+of run 37.
 
 ====== ========================= =========================
 Corner ``clk_io`` min/max (ps)   ``cfg_clk_io`` min/max (ps)
 ====== ========================= =========================
-SS     259.9 / 306.1             88.7 / 104.7
-TT     201.9 / 238.1             66.9 / 78.7
-FF     167.1 / 197.9             54.6 / 64.2
+SS     245.1 / 291.6             74.2 / 90.8
+TT     185.5 / 220.3             56.9 / 69.0
+FF     158.2 / 187.3             46.1 / 55.5
 ====== ========================= =========================
 
-The midpoint of each pair lies between 6.5 and 15.8 ps above the mean in
+The midpoint of each pair lies between 3.7 and 9.0 ps above the mean in
 the ``cgh_CORNER.arrival.tcl`` file of the same corner (for ``clk`` at SS,
-283.0 against 267.2 ps). The arrival files are written without a
+268.4 against 259.7 ps). The arrival files are written without a
 driving cell, as the Liberty models are, while the constraints drive the
 clock pins through the driving cell of every input, and the reference
 register is the one nearest the mean over all three corners together, not at
@@ -175,9 +176,9 @@ the constraints as they stand.
 
 The flow's check of an output removes the clock path that the launching
 register shares with the reference register (clock reconvergence
-pessimism, 2.9 to 38.4 ps here). A virtual clock shares no path, so each
-output whose worst path carries such a credit has its own delay in a last
-section of the file: the maximum delay less the credit and the minimum
+pessimism, 3.8 to 39.0 ps on run 37's layout). A virtual clock shares no
+path, so each output whose worst path carries such a credit has its own
+delay in a last section of the file: the maximum delay less the credit and the minimum
 delay plus it. The chip sees no such credit between its own registers and
 the engine's, so an output's slack at the chip is lower by up to that
 amount than the engine's sign-off shows. Inputs carry no credit.
@@ -192,7 +193,7 @@ refuses a file that names a path, tool, helper or flow variable. Its negative
 cases are a copy of the SS functional file that sources the helper, and one
 whose ``clk_io`` has no latency (budgets counted from the clock pin), and both
 fail. The worst differences are below, the same on the layout of run 24
-(run 28), on that of run 29 and on that of run 32.
+(run 28) and on those of runs 29, 32 and 37.
 
 ====== ============== ==============
 Corner Functional     Shift
@@ -213,9 +214,9 @@ level shows (spec section 11). The static drop inside the engine is held to
 1% of the supply and the chip's grid has the remaining 2%. The sign-off's
 drop counts each macro at its Liberty power at the workload plus the
 specification's 3.0 mW (256x256) or 1.0 mW (two-port), which is 7.0 and at
-most 3.1 mW, and the engine at 174.1 mW (run 32's workload). The joint level
+most 3.1 mW, and the engine at 173.6 mW (run 37's workload). The joint level
 still counts each copy at release 1.0's 262.6 mW, so its drop of 1.42% (run
-33) rests on release 1.0's currents, which are higher.
+38) rests on release 1.0's currents, which are higher.
 
 The sign-off's analysis takes a hardened block's current at its centre line,
 on every supply pin. The chip's M8 must therefore stand close to the engine's
@@ -228,8 +229,8 @@ um and 72 M9 straps of each net over the pair.
 
 Every flip-flop is a scan flip-flop. The 17 chains, stitched along the clock
 tree so that neighbours in a chain mostly share a clock driver, are listed
-below as the layout of run 36, which the current tree stage builds, holds
-them (run 35 had the same). ASAP7's scan flip-flop passes its
+below as the layout of release 1.2 (runs 36 and 37, equal by checksum)
+holds them. ASAP7's scan flip-flop passes its
 inverted output on, so a chain of an odd number of flip-flops gives its
 ``scan_in`` bit inverted at ``scan_out``.
 
@@ -277,8 +278,8 @@ reset pin enters only the first stage of two-flop synchronizers, listed
 below, and the synchronized reset is synchronous from there on, so the chip
 may assert and release the pins at any time. The table gives the engine's
 own part of each path at SS, from the pin through the setup time of the
-first stage, as ``make reset-paths`` times it on the extracted layout of run
-36, which the current flow builds.
+first stage, as ``make reset-paths`` times it on the extracted layout of
+release 1.2 (run 36, equal to run 37 by checksum).
 
 ============== =============================== =========== ===============
 Pin            First stage                     Clock       Engine's part
@@ -323,20 +324,14 @@ needed before it (interface section 5.3).
 8. Open Items
 =============
 
-Release 1.1 passed a whole sign-off at the engine and the joint level in
-the ``make signoff`` from a clean checkout of runs 32 and 33, with every
+Release 1.2 passed a whole sign-off at the engine and the joint level in
+the ``make signoff`` from a clean checkout of runs 37 and 38, with every
 check of the project passing and without the release bars. Its margins
-that the chip should know are hold at FF, +6.6 ps in the functional mode
-and +4.5 ps in the shift mode, both from input ports, and setup at SS,
-+40.4 ps inside the engine.
-
-The current RTL and flow are not signed off. ``make signoff`` of the
-mended RTL (run 35) failed the engine's port register skew, 37.6 ps at SS
-against 34.5 ps, and the tree stage that mends it has been judged only on a
-trial (run 36). ``signoff/pending`` lists these misses. On run 35 the
-engine's sign-off gave hold +6.2 ps at FF in both modes, at a stripe-buffer
-macro's write-data pin, and setup +31.0 ps at SS. The figures of sections 6
-and 7 are those of run 36's layout.
+that the chip should know are hold at FF, +3.0 ps in both modes at a
+stripe-buffer macro's enable pin inside the engine, and setup at SS, +50.4
+ps inside the engine. The joint level's sign-off gave setup +37.2 ps at SS
+and hold +24.6 ps at FF at its ports. The figures of sections 3 to 7 are
+those of release 1.2's layout.
 
 Timing to and from the macros and the macros' share of power and drop rest
 on their abstract, typical-only models and are estimates. The sign-off's

@@ -587,16 +587,17 @@ macro.
 9.1 Power Grid
 --------------
 
-The engine takes 174.1 mW at the workload (run 32), against 224.2 mW before
+The engine takes 173.6 mW at the workload (run 37), against 224.2 mW before
 the register-file clocks were gated (run 29) and 263.8 mW before the word
-delay lines (run 10). That is 249 mA on each rail at 0.7 V, and the engine's
+delay lines (run 10). That is 248 mA on each rail at 0.7 V, and the engine's
 share of the drop is 1%, or 7.0 mV from the M7 pins to any supply pin. The
 sign-off's drop adds the figures above to each macro's Liberty power at the
 workload (2.1 mW for a two-port macro of a row pipeline, 4.0 mW for a
 256x256), so it counts 3.1 and 7.0 mW, against 1.0 and 3.0 mW by the figures
 alone. The grid was sized for release 1.0's currents, with 7.9 mW of Liberty
 power at each two-port macro and 136 mW and 194 mA for the standard cells,
-so it meets the share by either count, and release 1.1 keeps it as it was.
+so it meets the share by either count, and releases 1.1 and 1.2 keep it as
+it was.
 
 ==================== ============ ============= ================================
 Load                 Power (mW)   Current (mA)  Supply pins
@@ -604,7 +605,7 @@ Load                 Power (mW)   Current (mA)  Supply pins
 Two-port macro       3.1          4.4           M4 rails, 0.096 um, 1.536 um
                                                 pitch a net, 8.26 um long
 256x256 macro        7.0          10.1          M4 rails across 33.25 um
-Standard cells       96           137           M1 rails, 0.018 um
+Standard cells       95           136           M1 rails, 0.018 um
 ==================== ============ ============= ================================
 
 The drop analysis takes a macro's current at its centre on every supply rail,
@@ -638,7 +639,8 @@ two-port macro and 2.0 mV at the 256x256 macros. On run 16's layout (run
 With the word delay lines (run 29) it is 0.61% on VDD and 0.66% on VSS, 4.3
 mV at a twiddle register and 4.6 mV at a clock buffer. With the gated
 register-file clocks (run 32) it is 0.66% on VDD and 0.67% on VSS, 4.6 and
-4.7 mV at clock buffers.
+4.7 mV at clock buffers, and on release 1.2's layout (run 37) 0.75% on VDD
+and 0.71% on VSS, 5.3 and 5.0 mV at clock buffers.
 
 Full scan replaces every flip-flop. Sixteen chains serve ``clk`` and one serves
 ``cfg_clk``. Clock gates are ASAP7 ICG cells with their test enable on

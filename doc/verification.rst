@@ -84,9 +84,10 @@ Run                              Cycles     Checks
                                             passes.
 ================================ ========== ===============================================
 
-The sign-off command's last bench run gave ``bench_subframe_cycles`` of
-524,288, and 62 s of simulation for all runs. That is over its 40 s guideline,
-because each run but the reset sweeps needs one or two full subframes.
+The sign-off command's last bench run (run 37) gave ``bench_subframe_cycles``
+of 524,288, and 59 s of simulation for all ten runs. That is over its 40 s
+guideline, because each run but the reset sweeps and ``slow_core`` needs one
+or two full subframes.
 
 2. Coverage and Mutants
 =======================
@@ -95,7 +96,7 @@ All runs together reach the 90% bars of line and branch coverage
 (``signoff run --only coverage``). The twiddle saturation of stages 1 to 3
 is not reached, because no input in the symmetric range can reach it.
 
-The mutants check of sign-off run 32 caught 29 of the 30 mutants drawn over
+The mutants checks of sign-off runs 32 and 37 each caught 29 of the 30 mutants drawn over
 all modules (bar 26) and 19 of the 20 in control logic (bar 14). Mutant 22,
 which survived in runs 17 and 29 as an inverted write clock of a register
 file, now falls on the clock input of that pin's gate and was caught. The
@@ -162,27 +163,28 @@ Check                          What passes                                  Seen
                                                                             against the wrong COLOR)
 ============================== ============================================ ======================================
 
-The figures of these checks on the layouts of runs 32 and 33, release 1.1,
+The figures of these checks on the layouts of runs 37 and 38, release 1.2,
 are given below, from its ``make signoff``, where every check and its
-negative case passed. Release 1.0's figures, on the layouts of runs 16 and
-18, are in ``runs/signoff-10.rst``, and its ``make signoff`` of runs 24 and
-25 passed every check as well.
+negative case passed. Release 1.1's figures, from runs 32 and 33, are in
+``runs/signoff-12.rst`` and release 1.0's, on the layouts of runs 16 and 18,
+in ``runs/signoff-10.rst``. Both releases' ``make signoff`` passed every
+check as well.
 
 ======================= ================================================================
 Check                   Result
 ======================= ================================================================
 ``check-scan``          17 chains, 128 bits each
-``check-clock``         insertion 325.5 ps, skew 47.4 ps, stream skew 13.2 ps at SS
+``check-clock``         insertion 336.1 ps, skew 58.9 ps, stream skew 9.5 ps at SS
 ``check-pins``          51 pairs match, 849 pins agree between LEF and DEF
-``check-vt``            SLVT 6.19% of 135,529 cells
-``check-liberty``       worst difference 0.74 ps (SS), 0.54 ps (TT), 0.42 ps (FF) in
+``check-vt``            SLVT 6.83% of 133,625 cells
+``check-liberty``       worst difference 0.64 ps (SS), 0.39 ps (TT), 0.33 ps (FF) in
                         both modes
 ``check-handoff``       worst difference 0.01 ps at every corner in both modes
 ``equiv``               the filled netlist equals the RTL (``scan_en`` at 0)
 ``pair-equiv``          the pair's netlist equals its RTL
-``check-flat``          worst setup +22.5 ps at SS, hold +7.9 ps at FF; joint setup
-                        +323.3 ps at SS, joint hold +69.2 ps at FF, joint skew 15.1 ps
-                        at SS and 14.2 ps at FF
+``check-flat``          worst setup +37.8 ps at SS, hold +6.2 ps at FF; joint setup
+                        +325.1 ps at SS, joint hold +62.8 ps at FF, joint skew 11.4 ps
+                        at SS and 10.3 ps at FF
 ``check-units``         the FFT, sample delay, register-file gate, front-end and
                         corner-turn benches (in CI)
 ======================= ================================================================
@@ -300,19 +302,20 @@ accessed. The gate bench counts those edges, but no bench now shows that
 the delays ignore a macro's output between reads.
 
 Sign-off's register correspondence of the synthesized netlist against the
-RTL (its ``rtl`` check) leaves 62 of its 117,660 compare points (run 32,
-53 of 117,644 in run 29 and 47 of 114,044 in run 24), high product bits of
+RTL (its ``rtl`` check) leaves 50 of its 117,663 compare points (run 37,
+62 of 117,660 in run 32, 53 of 117,644 in run 29 and 47 of 114,044 in run
+24), high product bits of
 the column pipelines' twiddle multipliers (for example
-``u_corner_turn.u_col_fft_l0.g_stage[1].g_twiddle.u_twiddle.high_ir[9]`` and
-``high_ri[10]``), to 64 random runs of 20,000 cycles, which found no
+``u_corner_turn.u_col_fft_l0.g_stage[1].g_twiddle.u_twiddle.high_rr[10]`` and
+``high_rr[9]``), to 64 random runs of 20,000 cycles, which found no
 difference. Those bits are not proved register by register. Three other
-checks reach them, each in runs 24, 29 and 32 and in full. The project's own
+checks reach them, each in runs 24, 29, 32 and 37 and in full. The project's own
 equivalence proof of the filled netlist against the RTL (``make equiv``)
 compares every output and macro pin, 456 and 3,296, over all cycles and left
 no point open, so a wrong high bit that reached an output or a stripe-buffer
 write would have failed it. Sign-off's ``equiv`` check proves every
 register of the final netlist equal to the synthesized one. The testbench's
-eight runs compare every hologram word against the model on the RTL, and in
+ten runs compare every hologram word against the model on the RTL, and in
 ``make signoff`` on the synthesized and final netlists from four starts
 each. A difference in those bits that never reaches an output or a macro pin
 would pass all three. The Liberty check compares each arc at one slew
