@@ -131,10 +131,13 @@ hologram (column ``bitrev10(0) = 0``, word 0). The 16 words of a column leave
 in 16 consecutive cycles (with gaps only where the column pipelines stall for a
 memory slower than its contract), in the word order 0, 8, 4, 12, 2, 10, 6, 14, 1, 9,
 5, 13, 3, 11, 7, 15 (``bitrev4`` of the cycle). Two columns of one pair leave
-256 cycles apart (at one lane the columns of a stripe leave in slot order, one
-every 1,024 cycles), and the pairs and stripes leave in order, so a subframe's
-16,384 words take about 524,288 cycles. A subframe whose column pass ends early
-leaves fewer words, and one that was discarded leaves none.
+256 cycles apart and the pairs 1,024 cycles apart (at one lane the columns of a
+stripe leave in slot order, one every 1,024 cycles), and the pairs and stripes
+leave in order, so a subframe's 16,384 words take about 524,288 cycles. A stall
+of the column pipelines, the one before the next pass included (spec section
+6.2), delays every word that has not yet left by its length. A subframe whose
+column pass ends early leaves fewer words, and one that was discarded leaves
+none.
 
 A pass that the page overwrite guard ends (``STATUS.COL_DISCARD``) still
 delivers the columns that the column pipelines have already read whole from
