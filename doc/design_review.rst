@@ -46,7 +46,7 @@ DR-3  A frame mark at beat 300,000 with no   serious  The tap counts beats. A fr
       and the column pass hung or read                only every 1,024 beats; a breaking
       rows of subframe n-2                            subframe is discarded whole (spec 5.1)
 DR-4  ``ROW_SHIFT`` changed at a frame mark  serious  Every block carries a tag with its page,  Workload run (settings changed
-      scaled the last rows of the previous            ``ROW_SHIFT`` and subframe number, and    every subframe) and the run that
+      scaled the last rows of the previous            ``ROW_SHIFT`` and subframe id, and        every subframe) and the run that
       subframe, still in the row pipeline.            ``SEED`` commits as a pair on the write   writes ``SEED`` across a frame mark
       A ``SEED`` written as two halves                of ``SEED_HI`` (spec 5.2, interface 5.2)
       could be taken between them

@@ -252,8 +252,15 @@ discard is written too, with undefined data.
 
 At an accepted frame mark the tap takes ``COLOR``, ``ROW_SHIFT`` and ``SEED``
 from the values last received from the register block, and gives the subframe
-its page, its 2-bit subframe number (F mod 4) and its count F. The
-generators step in every cycle and are reloaded at each accepted frame mark,
+its page, its subframe id and its count F. The id holds the count of discarded
+subframes mod 4 above the count of complete ones mod 4, so its lowest bit is the
+page and two subframes in a row never share an id. The id of a subframe that is
+not discarded returns four such subframes later, and the engine never holds
+more than three of them, because the fetch of subframe n has ended, at the
+latest by the guard of section 6.4, when subframe n + 2 writes its first word,
+and its pass then ends within two stripes. The id of a discarded subframe
+returns after four more discards, at least 4 L cycles later, when its last
+word has left the writer. The generators step in every cycle and are reloaded at each accepted frame mark,
 which gives the sequence of section 3.2 because the beats of a subframe are
 contiguous.
 
@@ -263,7 +270,7 @@ contiguous.
 Every block of 1,024 samples in the pipelines carries a tag. A stage that uses
 a per-subframe setting takes it from the tag of the block in hand, so the tail
 of subframe n, still in the row pipeline when subframe n+1 starts, keeps the
-settings of subframe n. The row tag holds a valid bit, the subframe number, the
+settings of subframe n. The row tag holds a valid bit, the subframe id, the
 page, ``ROW_SHIFT`` and the row number. The column tag holds a valid bit, the
 hologram column and a first-column mark.
 

@@ -45,7 +45,7 @@ module cgh #(
   output logic [16:0]  scan_out
 );
 
-  localparam int TAG_W = 17;
+  localparam int TAG_W = 19;
 
   // ----------------------------------------------------------------------------
   // Resets
@@ -135,12 +135,12 @@ module cgh #(
   logic [15:0]           beat_count;
   logic [LANES-1:0][7:0] beat_amp;
   logic                  sf_start;
-  logic [1:0]            sf_start_id;
+  logic [3:0]            sf_start_id;
   logic                  sf_start_page;
   logic                  sf_done;
-  logic [1:0]            sf_done_id;
+  logic [3:0]            sf_done_id;
   logic                  sf_discard;
-  logic [1:0]            sf_discard_id;
+  logic [3:0]            sf_discard_id;
   logic                  stream_error;
 
   cgh_tap #(

@@ -8,30 +8,30 @@ module cgh_column_control #(
   input  logic                              clk,
   input  logic                              rst,
   input  logic                              sf_start,
-  input  logic [1:0]                        sf_start_id,
+  input  logic [3:0]                        sf_start_id,
   input  logic                              sf_start_page,
   input  logic                              sf_done,
-  input  logic [1:0]                        sf_done_id,
+  input  logic [3:0]                        sf_done_id,
   input  logic                              sf_discard,
-  input  logic [1:0]                        sf_discard_id,
+  input  logic [3:0]                        sf_discard_id,
   input  logic                              ended_valid,
-  input  logic [1:0]                        ended_id,
+  input  logic [3:0]                        ended_id,
   input  logic                              first_valid,
-  input  logic [1:0]                        first_id,
+  input  logic [3:0]                        first_id,
   input  logic                              first_page,
   output logic                              target_valid,
-  output logic [1:0]                        target_id,
+  output logic [3:0]                        target_id,
   output logic                              target_page,
   output logic                              target_ended,
   output logic                              target_good,
   input  logic                              fetch_done,
   output logic                              abort,
-  output logic [1:0]                        abort_id,
+  output logic [3:0]                        abort_id,
   output logic                              release_valid,
   output logic                              release_half,
   output logic [1:0]                        release_macro,
   input  logic [1:0]                        half_valid,
-  input  logic [1:0][1:0]                   half_id,
+  input  logic [1:0][3:0]                   half_id,
   input  logic [1:0][5:0]                   half_stripe,
   input  logic [1:0][10:0]                  half_loaded,
   input  logic                              conflict,
@@ -61,7 +61,7 @@ module cgh_column_control #(
     logic              frame;
     logic              last;
     logic [1:0]        seq;
-    logic [1:0]        id;
+    logic [3:0]        id;
     logic [5:0]        stripe;
     logic [PAIR_W-1:0] pair;
   } block_t;
@@ -69,7 +69,7 @@ module cgh_column_control #(
   // ----------------------------------------------------------------------------
   // Declarations
   // ----------------------------------------------------------------------------
-  logic [3:0][1:0]                entry_id;
+  logic [3:0][3:0]                entry_id;
   logic [3:0]                     entry_page;
   logic [3:0]                     entry_valid;
   logic [3:0]                     entry_ended;
@@ -84,10 +84,10 @@ module cgh_column_control #(
   logic                           start_seen;
   logic                           done_seen;
   logic                           discard_seen;
-  logic [1:0]                     start_id;
+  logic [3:0]                     start_id;
   logic                           start_page;
-  logic [1:0]                     done_id;
-  logic [1:0]                     discard_id;
+  logic [3:0]                     done_id;
+  logic [3:0]                     discard_id;
   logic                           target_exists;
   logic                           guard_seen;
   logic                           guard_pending;
@@ -106,7 +106,7 @@ module cgh_column_control #(
 
   logic                           pass_running;
   logic                           pass_taking;
-  logic [1:0]                     pass_id;
+  logic [3:0]                     pass_id;
   logic [5:0]                     pass_stripe;
   logic [PAIR_W-1:0]              pass_pair;
   logic [1:0]                     flush_count;
@@ -114,7 +114,7 @@ module cgh_column_control #(
   logic                           candidate_ok;
   logic                           candidate_ready;
   logic                           candidate_wait;
-  logic [1:0]                     candidate_id;
+  logic [3:0]                     candidate_id;
   logic                           stripe0_loaded;
   logic                           start_pass;
   logic                           wait_pass;
@@ -350,7 +350,7 @@ module cgh_column_control #(
   // of a stripe, because later pairs read rows that the first pair found.
   // The row checks are made a cycle ahead, for a held and for an advanced
   // position. The loaded counts only grow, so a check one cycle old is safe.
-  function automatic logic row_found(input logic [1:0] id, input logic [5:0] stripe, input logic [10:0] rows);
+  function automatic logic row_found(input logic [3:0] id, input logic [5:0] stripe, input logic [10:0] rows);
     return half_valid[stripe[0]] && (half_id[stripe[0]] == id) && (half_stripe[stripe[0]] == stripe)
         && (half_loaded[stripe[0]] > rows);
   endfunction

@@ -3,7 +3,7 @@
 // ----------------------------------------------------------------------------
 module cgh_corner_turn #(
   parameter int LANES = 2,
-  parameter int TAG_W = 17
+  parameter int TAG_W = 19
 ) (
   input  logic                        clk,
   input  logic                        rst,
@@ -12,12 +12,12 @@ module cgh_corner_turn #(
   input  logic [LANES-1:0][7:0]       row_i,
   input  logic [LANES-1:0][7:0]       row_q,
   input  logic                        sf_start,
-  input  logic [1:0]                  sf_start_id,
+  input  logic [3:0]                  sf_start_id,
   input  logic                        sf_start_page,
   input  logic                        sf_done,
-  input  logic [1:0]                  sf_done_id,
+  input  logic [3:0]                  sf_done_id,
   input  logic                        sf_discard,
-  input  logic [1:0]                  sf_discard_id,
+  input  logic [3:0]                  sf_discard_id,
   output logic                        ctw_valid,
   input  logic                        ctw_ready,
   output logic [16:0]                 ctw_addr,
@@ -39,21 +39,21 @@ module cgh_corner_turn #(
   // Column tag: valid, first column of the subframe, block sequence, column
   localparam int COL_TAG_W = 14;
 
-  logic [1:0]                     done_id;
+  logic [3:0]                     done_id;
   logic [10:0]                    done_rows;
   logic                           ended_valid;
-  logic [1:0]                     ended_id;
+  logic [3:0]                     ended_id;
   logic                           first_valid;
-  logic [1:0]                     first_id;
+  logic [3:0]                     first_id;
   logic                           first_page;
   logic                           target_valid;
-  logic [1:0]                     target_id;
+  logic [3:0]                     target_id;
   logic                           target_page;
   logic                           target_ended;
   logic                           target_good;
   logic                           fetch_done;
   logic                           abort;
-  logic [1:0]                     abort_id;
+  logic [3:0]                     abort_id;
   logic                           release_valid;
   logic                           release_half;
   logic [1:0]                     release_macro;
@@ -62,7 +62,7 @@ module cgh_corner_turn #(
   logic [9:0]                     fill_row;
   logic [255:0]                   fill_data;
   logic [1:0]                     half_valid;
-  logic [1:0][1:0]                half_id;
+  logic [1:0][3:0]                half_id;
   logic [1:0][5:0]                half_stripe;
   logic [1:0][10:0]               half_loaded;
   logic                           conflict;

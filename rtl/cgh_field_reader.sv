@@ -5,14 +5,14 @@ module cgh_field_reader (
   input  logic              clk,
   input  logic              rst,
   input  logic              target_valid,
-  input  logic [1:0]        target_id,
+  input  logic [3:0]        target_id,
   input  logic              target_page,
   input  logic              target_ended,
   input  logic              target_good,
   output logic              fetch_done,
   input  logic              abort,
-  input  logic [1:0]        abort_id,
-  input  logic [1:0]        done_id,
+  input  logic [3:0]        abort_id,
+  input  logic [3:0]        done_id,
   input  logic [10:0]       done_rows,
   input  logic              release_valid,
   input  logic              release_half,
@@ -27,7 +27,7 @@ module cgh_field_reader (
   output logic [9:0]        fill_row,
   output logic [255:0]      fill_data,
   output logic [1:0]        half_valid,
-  output logic [1:0][1:0]   half_id,
+  output logic [1:0][3:0]   half_id,
   output logic [1:0][5:0]   half_stripe,
   output logic [1:0][10:0]  half_loaded,
   output logic              err_rsp
@@ -53,11 +53,11 @@ module cgh_field_reader (
   logic             want;
   logic             issue;
   logic [7:0]       busy;
-  logic [7:0][1:0]  owner;
+  logic [7:0][3:0]  owner;
   logic             claim_macro;
   logic             claim_half;
   logic [2:0]       claim_index;
-  logic [1:0]       claim_id;
+  logic [3:0]       claim_id;
   logic [5:0]       claim_stripe;
   logic             claim_void;
   logic [6:0]       live_old;

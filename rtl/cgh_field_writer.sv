@@ -3,7 +3,7 @@
 // ----------------------------------------------------------------------------
 module cgh_field_writer #(
   parameter int LANES = 2,
-  parameter int TAG_W = 17
+  parameter int TAG_W = 19
 ) (
   input  logic                        clk,
   input  logic                        rst,
@@ -15,17 +15,17 @@ module cgh_field_writer #(
   input  logic                        ctw_ready,
   output logic [16:0]                 ctw_addr,
   output logic [255:0]                ctw_data,
-  output logic [1:0]                  done_id,
+  output logic [3:0]                  done_id,
   output logic [10:0]                 done_rows,
   output logic                        ended_valid,
-  output logic [1:0]                  ended_id,
+  output logic [3:0]                  ended_id,
   output logic                        first_valid,
-  output logic [1:0]                  first_id,
+  output logic [3:0]                  first_id,
   output logic                        first_page,
   output logic                        drop
 );
 
-  localparam int ENTRY_W = 2 + 17 + 256;
+  localparam int ENTRY_W = 4 + 17 + 256;
   localparam int DEPTH   = 8;
 
   logic [LANES-1:0][255:0]         gather;
@@ -38,7 +38,7 @@ module cgh_field_writer #(
   logic                            second_ready;
   logic                            second_select;
   logic [5:0]                      word_stripe;
-  logic [1:0]                      word_id;
+  logic [3:0]                      word_id;
   logic                            word_page;
   logic [9:0]                      word_row;
   logic                            push_valid;
@@ -49,18 +49,18 @@ module cgh_field_writer #(
   logic [ENTRY_W-1:0]              oldest;
   logic [ENTRY_W-1:0]              port_word;
   logic                            generated;
-  logic [1:0]                      last_id;
+  logic [3:0]                      last_id;
   logic [9:0]                      last_row;
   logic [5:0]                      last_stripe;
   logic                            limit_any;
   logic                            limit_inclusive;
-  logic [1:0]                      limit_id;
+  logic [3:0]                      limit_id;
   logic [9:0]                      limit_row;
   logic [5:0]                      limit_stripe;
   logic [10:0]                     limit_rows;
   logic                            limit_last;
   logic                            previous_any;
-  logic [1:0]                      previous_id;
+  logic [3:0]                      previous_id;
   logic                            last_reported;
   logic                            id_changed;
 
@@ -105,17 +105,17 @@ module cgh_field_writer #(
     end else begin
       position    <= sample_pos + 10'd1;
       block_tag   <= sample_tag;
-      word_ready  <= sample_tag[16] && (sample_pos[3:0] == 4'd15);
+      word_ready  <= sample_tag[18] && (sample_pos[3:0] == 4'd15);
       if (sample_pos[3:0] == 4'd15) begin
         word_stripe <= sample_pos[9:4];
-        word_id     <= sample_tag[15:14];
+        word_id     <= sample_tag[17:14];
         word_page   <= sample_tag[13];
         word_row    <= sample_tag[9:0];
       end
     end
   end
 
-  // The data select is a copy of the lane-1 flag, so that its 275 loads
+  // The data select is a copy of the lane-1 flag, so that its 277 loads
   // stay off the path into the queue's enables.
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -177,7 +177,7 @@ module cgh_field_writer #(
     if (level != '0) begin
       limit_any       = 1'b1;
       limit_inclusive = 1'b0;
-      limit_id        = oldest[274:273];
+      limit_id        = oldest[276:273];
       limit_row       = oldest[271:262];
       limit_stripe    = oldest[261:256];
     end else begin

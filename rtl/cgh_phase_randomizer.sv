@@ -3,7 +3,7 @@
 // ----------------------------------------------------------------------------
 module cgh_phase_randomizer #(
   parameter int LANE  = 0,
-  parameter int TAG_W = 17,
+  parameter int TAG_W = 19,
   parameter bit MARKS = 1'b1
 ) (
   input  logic                    clk,

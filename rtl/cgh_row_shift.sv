@@ -2,7 +2,7 @@
 // cgh_row_shift.sv : row output shift and symmetric saturation
 // ----------------------------------------------------------------------------
 module cgh_row_shift #(
-  parameter int TAG_W = 17,
+  parameter int TAG_W = 19,
   parameter bit MARKS = 1'b1
 ) (
   input  logic                    clk,

@@ -3,7 +3,7 @@
 // ----------------------------------------------------------------------------
 module cgh_tap #(
   parameter int LANES = 2,
-  parameter int TAG_W = 17
+  parameter int TAG_W = 19
 ) (
   input  logic                  clk,
   input  logic                  rst,
@@ -30,12 +30,12 @@ module cgh_tap #(
   output logic [LANES-1:0][7:0] beat_amp,
 
   output logic                  sf_start,
-  output logic [1:0]            sf_start_id,
+  output logic [3:0]            sf_start_id,
   output logic                  sf_start_page,
   output logic                  sf_done,
-  output logic [1:0]            sf_done_id,
+  output logic [3:0]            sf_done_id,
   output logic                  sf_discard,
-  output logic [1:0]            sf_discard_id,
+  output logic [3:0]            sf_discard_id,
   output logic                  stream_error
 );
 
@@ -89,7 +89,11 @@ module cgh_tap #(
   logic              just_done;
   logic              after_reset;
   logic [15:0]       frame_count;
+  logic [1:0]        complete_count;
+  logic [1:0]        discard_count;
+  logic [3:0]        next_id;
   logic              page;
+  logic [3:0]        sf_id;
   logic [1:0]        sf_color;
   logic [2:0]        sf_row_shift;
   logic              sf_page;
@@ -164,20 +168,29 @@ module cgh_tap #(
   end
 
   // ----------------------------------------------------------------------------
-  // Subframe count, page and settings
+  // Subframe count, id, page and settings
   // ----------------------------------------------------------------------------
+  // The id counts complete and discarded subframes apart, so that no run of
+  // discards can bring a new subframe to the id of an older one that is still
+  // being read. The page is the low bit of the complete count.
+  assign next_id = {discard_count, complete_count};
+  assign page    = complete_count[0];
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      frame_count  <= '0;
-      page         <= 1'b0;
-      sf_color     <= '0;
-      sf_row_shift <= '0;
-      sf_page      <= 1'b0;
-      beat_seed    <= '0;
-      beat_count   <= '0;
+      frame_count    <= '0;
+      complete_count <= '0;
+      discard_count  <= '0;
+      sf_id          <= '0;
+      sf_color       <= '0;
+      sf_row_shift   <= '0;
+      sf_page        <= 1'b0;
+      beat_seed      <= '0;
+      beat_count     <= '0;
     end else begin
       if (start) begin
         frame_count  <= frame_count + 1'b1;
+        sf_id        <= next_id;
         sf_color     <= config_color;
         sf_row_shift <= config_row_shift;
         sf_page      <= page;
@@ -185,7 +198,10 @@ module cgh_tap #(
         beat_count   <= frame_count;
       end
       if (done) begin
-        page <= !page;
+        complete_count <= complete_count + 1'b1;
+      end
+      if (broken) begin
+        discard_count <= discard_count + 1'b1;
       end
     end
   end
@@ -225,9 +241,9 @@ module cgh_tap #(
       beat_first   <= start || (good_beat && row_due);
       beat_reseed  <= start;
       if (start) begin
-        beat_tag <= {1'b1, frame_count[1:0], page, config_row_shift, 10'd0};
+        beat_tag <= {1'b1, next_id, page, config_row_shift, 10'd0};
       end else if (good_beat && row_due) begin
-        beat_tag <= {1'b1, beat_count[1:0], sf_page, sf_row_shift, row_number};
+        beat_tag <= {1'b1, sf_id, sf_page, sf_row_shift, row_number};
       end
     end
   end
@@ -247,12 +263,12 @@ module cgh_tap #(
       stream_error  <= 1'b0;
     end else begin
       sf_start      <= start;
-      sf_start_id   <= frame_count[1:0];
+      sf_start_id   <= next_id;
       sf_start_page <= page;
       sf_done       <= done;
-      sf_done_id    <= beat_count[1:0];
+      sf_done_id    <= sf_id;
       sf_discard    <= broken;
-      sf_discard_id <= beat_count[1:0];
+      sf_discard_id <= sf_id;
       stream_error  <= broken || stray;
     end
   end

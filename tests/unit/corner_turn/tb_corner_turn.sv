@@ -5,7 +5,7 @@ module tb_corner_turn #(
   parameter int LANES = 2
 );
 
-  localparam int TAG_W     = 17;
+  localparam int TAG_W     = 19;
   localparam int PAIRS     = 16 / LANES;
   localparam int L         = 1152;
   localparam int BLOCKS    = 1024 / LANES;
@@ -42,12 +42,12 @@ module tb_corner_turn #(
   logic [LANES-1:0][7:0]       row_i;
   logic [LANES-1:0][7:0]       row_q;
   logic                        sf_start;
-  logic [1:0]                  sf_start_id;
+  logic [3:0]                  sf_start_id;
   logic                        sf_start_page;
   logic                        sf_done;
-  logic [1:0]                  sf_done_id;
+  logic [3:0]                  sf_done_id;
   logic                        sf_discard;
-  logic [1:0]                  sf_discard_id;
+  logic [3:0]                  sf_discard_id;
   logic                        ctw_valid;
   logic                        ctw_ready;
   logic [16:0]                 ctw_addr;
@@ -209,16 +209,16 @@ module tb_corner_turn #(
       offset = now - begin_cycle[k];
       if (offset == -L) begin
         sf_start      = 1'b1;
-        sf_start_id   = 2'(k);
+        sf_start_id   = 4'(k);
         sf_start_page = 1'(page_of[k]);
       end
       if (good[k] && (offset == longint'(BLOCKS) * 1024 - 1100)) begin
         sf_done    = 1'b1;
-        sf_done_id = 2'(k);
+        sf_done_id = 4'(k);
       end
       if (!good[k] && (offset == longint'(discard_cut) * 1024 - 1100)) begin
         sf_discard    = 1'b1;
-        sf_discard_id = 2'(k);
+        sf_discard_id = 4'(k);
       end
       if ((offset >= 0) && (offset < longint'(block_count[k]) * 1024)) begin
         int pos;
@@ -229,7 +229,7 @@ module tb_corner_turn #(
           logic [15:0] value;
           value      = sample(k, LANES * pair + l, pos);
           row_first[l] = (pos == 0);
-          row_tag[l]   = {1'b1, 2'(k), 1'(page_of[k]), 3'd0, 10'(LANES * pair)};
+          row_tag[l]   = {1'b1, 4'(k), 1'(page_of[k]), 3'd0, 10'(LANES * pair)};
           row_i[l]     = value[7:0];
           row_q[l]     = value[15:8];
         end

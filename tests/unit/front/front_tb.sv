@@ -108,11 +108,11 @@ module front_tb;
     cycle++;
     for (int l = 0; l < 2; l++) begin
       if (dut.u_corner_turn.row_first[l]) begin
-        if (dut.u_corner_turn.row_tag[l][16]) begin
+        if (dut.u_corner_turn.row_tag[l][18]) begin
           if (first_cycle < 0) begin
             first_cycle = cycle;
           end
-          if (dut.u_corner_turn.row_tag[l] != {1'b1, 2'd0, 1'b0, 3'd4, 10'(2 * blocks[l])}) begin
+          if (dut.u_corner_turn.row_tag[l] != {1'b1, 4'd0, 1'b0, 3'd4, 10'(2 * blocks[l])}) begin
             fail($sformatf("lane %0d tag %h", l, dut.u_corner_turn.row_tag[l]));
           end
           captured[l] = 0;

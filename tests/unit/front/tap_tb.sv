@@ -7,7 +7,7 @@ module tap_tb #(
   parameter int LANES = 2
 );
 
-  localparam int TAG_W  = 17;
+  localparam int TAG_W  = 19;
   localparam int BEATS  = 1048576 / LANES;
   localparam int GAP    = 1152;
   localparam int PERIOD = 690;
@@ -37,12 +37,12 @@ module tap_tb #(
   logic [15:0]           beat_count;
   logic [LANES-1:0][7:0] beat_amp;
   logic                  sf_start;
-  logic [1:0]            sf_start_id;
+  logic [3:0]            sf_start_id;
   logic                  sf_start_page;
   logic                  sf_done;
-  logic [1:0]            sf_done_id;
+  logic [3:0]            sf_done_id;
   logic                  sf_discard;
-  logic [1:0]            sf_discard_id;
+  logic [3:0]            sf_discard_id;
   logic                  stream_error;
   logic                  random_first [LANES];
   logic [TAG_W-1:0]      random_tag   [LANES];
@@ -110,7 +110,7 @@ module tap_tb #(
   // ----------------------------------------------------------------------------
   typedef struct {
     bit          first;
-    logic [16:0] tag;
+    logic [18:0] tag;
     bit          start;
     int          start_id;
     bit          start_page;
@@ -200,7 +200,7 @@ module tap_tb #(
       end else begin
         if ((model_index % 1024) == 0) begin
           e.first = 1'b1;
-          e.tag   = {1'b1, 2'(sf_number), sf_page, 3'(sf_shift), 10'((model_index / 1024) * LANES)};
+          e.tag   = {1'b1, 4'(sf_number), sf_page, 3'(sf_shift), 10'((model_index / 1024) * LANES)};
           blocks++;
         end
         model_sample(e, pins_amp, sf_color);
@@ -219,7 +219,7 @@ module tap_tb #(
       // needs no gap. Frame marks refused before it keep the exemption.
       if (pins_frame && pins_row && config_ready
           && (model_gap >= model_gap_limit || model_completed || model_fresh)) begin
-        sf_number    = model_count % 4;
+        sf_number    = 4 * (discarded % 4) + completed % 4;
         sf_page      = model_page;
         sf_color     = int'(config_color);
         sf_shift     = int'(config_row_shift);
@@ -233,7 +233,7 @@ module tap_tb #(
         e.start_id   = sf_number;
         e.start_page = sf_page;
         e.first      = 1'b1;
-        e.tag        = {1'b1, 2'(sf_number), sf_page, 3'(sf_shift), 10'd0};
+        e.tag        = {1'b1, 4'(sf_number), sf_page, 3'(sf_shift), 10'd0};
         model_sample(e, pins_amp, sf_color);
         model_count++;
         model_fresh  = 1'b0;
@@ -318,11 +318,11 @@ module tap_tb #(
       if (beat_first !== e.first) fail($sformatf("beat_first %b, expected %b", beat_first, e.first));
       if (e.first && beat_tag !== e.tag) fail($sformatf("beat_tag %h, expected %h", beat_tag, e.tag));
       if (sf_start !== e.start) fail($sformatf("sf_start %b, expected %b", sf_start, e.start));
-      if (e.start && (sf_start_id !== 2'(e.start_id) || sf_start_page !== e.start_page)) fail("sf_start id or page");
+      if (e.start && (sf_start_id !== 4'(e.start_id) || sf_start_page !== e.start_page)) fail("sf_start id or page");
       if (sf_done !== e.done) fail($sformatf("sf_done %b, expected %b", sf_done, e.done));
-      if (e.done && sf_done_id !== 2'(e.done_id)) fail("sf_done_id");
+      if (e.done && sf_done_id !== 4'(e.done_id)) fail("sf_done_id");
       if (sf_discard !== e.discard) fail($sformatf("sf_discard %b, expected %b", sf_discard, e.discard));
-      if (e.discard && sf_discard_id !== 2'(e.discard_id)) fail("sf_discard_id");
+      if (e.discard && sf_discard_id !== 4'(e.discard_id)) fail("sf_discard_id");
       if (stream_error !== e.error) fail($sformatf("stream_error %b, expected %b", stream_error, e.error));
     end
 
