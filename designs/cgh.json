@@ -80,7 +80,8 @@
       "+test=seed_race +seed=7",
       "+test=slow_core +seed=8 +core_ns=20.0",
       "+test=reset_stream +seed=9",
-      "+test=pass_phase +seed=10"
+      "+test=pass_phase +seed=10",
+      "+test=page_guard +seed=11"
     ]
   },
   "spec": "doc/spec.rst",

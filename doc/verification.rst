@@ -20,7 +20,8 @@ word with the model's case at its address.
 
 The runs are listed below, as ``designs/cgh.json`` gives them to the sign-off
 command. The cycle counts are those of the runs on the RTL of ``cee4304``
-(``tb/run.sh``).
+(``tb/run.sh``). ``page_guard`` has no count yet, because the RTL of
+``88f68bd`` fails it at cycle 1,058,018.
 
 ================================ ========== ===============================================
 Run                              Cycles     Checks
@@ -82,6 +83,19 @@ Run                              Cycles     Checks
                                             free. The RTL of ``319c8a8`` failed it with
                                             525,312 cycles, an idle block between the
                                             passes.
+``page_guard``                              five subframes with reads taken once in 24
+                                            cycles and answered 100 to 300 cycles later.
+                                            A complete one on page 0 is followed by two
+                                            discarded on page 1 (a second frame mark at
+                                            beat 74, a missing beat at beat 1,050), a
+                                            complete one that reuses page 1, and a fifth
+                                            whose first field word on page 0 meets the
+                                            first one's column pass at stripe 22. Checks
+                                            ``STREAM`` for each discard, the page of every
+                                            row pass, ``COL_DISCARD``, at most four reads
+                                            of page 0 and 32 to 48 words of the cut
+                                            hologram after that word, and the last two
+                                            holograms whole (F of 3 and 4).
 ================================ ========== ===============================================
 
 The sign-off command's last bench run (run 37) gave ``bench_subframe_cycles``
@@ -234,9 +248,10 @@ allows.
 ==============
 
 The rules of the datasheet on ``STATUS`` timing, on ``cfg_ack`` during
-``rst_n`` and on the columns that leave after the page overwrite guard are now
-checked in the engine bench. The checks are listed below with their runs and
-the bad input that each was seen to fail on.
+``rst_n`` and on the columns that leave after the page overwrite guard, and
+the specification's bound on read requests after the guard, are now checked
+in the engine bench. The checks are listed below with their runs and the bad
+input that each was seen to fail on.
 
 ======================== ==================================== ================= ================================
 Rule                     Check                                Runs              Seen to fail on
@@ -263,9 +278,14 @@ Held through ``rst_n``   a read raised in ``rst_n`` and held  ``reset_sweep``   
 First write after reset  a ``ROW_SHIFT`` write in the first   ``resets``        a write of 6 in place of 7
                          ``cfg_clk`` cycle after ``rst_n``,                     (bench copy), which fails on
                          seen in the next hologram                              the next hologram
-Columns after the guard  32 to 48 words of the cut subframe   ``ctw_guard``     every column in the pipelines
-                         after the first field word of the                      killed (RTL copy),
-                         overwriting subframe is offered                        ``+inject=cut``
+Columns after the guard  32 to 48 words of the cut subframe   ``ctw_guard``,    every column in the pipelines
+                         after the first field word of the    ``page_guard``    killed (RTL copy),
+                         overwriting subframe is offered                        ``+inject=cut``, the RTL of
+                                                                                ``88f68bd`` (``page_guard``)
+Reads after the guard    at most four read requests of the    ``page_guard``    the RTL of ``88f68bd``
+                         cut page after the first field word
+                         of the overwriting subframe is
+                         transferred
 ======================== ==================================== ================= ================================
 
 On the RTL the clear trials met each bit one cycle early, in the collision

@@ -1537,6 +1537,185 @@ module cgh_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Run 10: page guard after two discarded subframes
+  // --------------------------------------------------------------------------
+  // Reads are taken once in 24 cycles and answered 100 to 300 cycles later,
+  // so the column pass of subframe A runs at about a third of its rate. B
+  // (an early frame mark) and C (a missing beat) are discarded, D reuses
+  // their page 1, and the first field word of E meets the pass of A near
+  // stripe 22. Reads return to the contract once the cut pass has stopped.
+  localparam int GUARD_READS  = 4;
+  localparam int GUARD_WINDOW = 4000;
+  localparam int HOLO_WINDOW  = 32768;
+  localparam int CUT_LEAST    = 32;
+  localparam int CUT_MOST     = 48;
+
+  // First field word of each row pass
+  longint row_start      [$];
+  logic   row_start_page [$];
+
+  always @(posedge clk)
+    if (rst_n && ctw_valid && ctw_ready && ctw_addr[15:0] == 16'd0) begin
+      row_start.push_back(longint'(cycle));
+      row_start_page.push_back(ctw_addr[16]);
+    end
+
+  // Requests on the cut page after the transfer of the first word that
+  // reuses it, until the reader moves to the other page
+  bit     reuse_armed = 0;
+  longint reuse_at    = -1;
+  int     reuse_order = -1;
+  bit     late_open   = 0;
+  int     late_reads  = 0;
+
+  always @(posedge clk) begin
+    if (late_open && ctr_req_valid && ctr_req_ready) begin
+      if (ctr_req_addr[16] == cut_addr[16]) late_reads++;
+      else late_open = 0;
+    end
+    if (reuse_armed && ctw_valid && ctw_ready && ctw_addr == cut_addr) begin
+      reuse_armed = 0;
+      reuse_at    = longint'(cycle);
+      reuse_order = u_memory.read_page == cut_addr[16] ? u_memory.read_order : -1;
+      late_open   = 1;
+    end
+  end
+
+  function automatic string page_list();
+    string list;
+    list = "";
+    foreach (row_start_page[i]) list = {list, $sformatf(" %0d", row_start_page[i])};
+    return list;
+  endfunction
+
+  task automatic run_page_guard();
+    int     entry [3];
+    int     tag   [5];
+    int     stray;
+    longint mark  [5];
+    int     cut_least;
+    int     cut_most;
+
+    watchdog = 2250000;
+    start_run();
+    u_memory.read_mode  = READ_SPACED;
+    u_memory.write_mode = WRITE_ALWAYS;
+    set_registers(2, 4, 64'h6A09E667F3BCC908);
+
+    expect_subframe("page_guard.0 cut by the guard", "tests/cases/page_guard.0.hex", "", 1, 0,
+                    entry[0]);
+    expect_subframe("page_guard.1", "tests/cases/page_guard.1.hex", "", 0, 0, entry[1]);
+    expect_subframe("page_guard.2", "tests/cases/page_guard.2.hex", "", 0, 0, entry[2]);
+
+    // A, B with a second frame mark at beat 74, C with beat 1,050 missing, D, E
+    row_start.delete();
+    row_start_page.delete();
+    void'(u_stream.push_wait(first_mark_cycle()));
+    tag[0] = u_stream.push_subframe(0);
+    void'(u_stream.push_idle(GAP_MIN + 70));
+    tag[1] = u_stream.push_beats(1, 0, 400, 1, -1, 74, 74);
+    void'(u_stream.push_idle(GAP_MIN + 50));
+    tag[2] = u_stream.push_beats(2, 0, 1050, 1);
+    void'(u_stream.push_idle(1));
+    stray  = u_stream.push_beats(2, 1051, 200, 0);
+    void'(u_stream.push_idle(GAP_MIN + 60));
+    tag[3] = u_stream.push_subframe(3);
+    void'(u_stream.push_idle(GAP_MIN + 350));
+    tag[4] = u_stream.push_subframe(4);
+
+    // Discarded subframes
+    wait_start(tag[0]);
+    mark[0] = start_of(tag[0]);
+    wait_stream(tag[1]);
+    mark[1] = start_of(tag[1]);
+    wait_cycles(80);
+    status_take(ALL_STATUS, STREAM, "after a second frame mark at beat 74 of B");
+    wait_stream(stray);
+    mark[2] = start_of(tag[2]);
+    wait_cycles(80);
+    status_take(ALL_STATUS, STREAM, "after a missing beat at beat 1,050 of C");
+
+    // Pages of A to D. B and C write the row blocks already in the row
+    // pipeline, and each successor of a discarded subframe reuses its page.
+    wait_start(tag[3]);
+    mark[3] = start_of(tag[3]);
+    wait_until(mark[3] + 4 * ROW_BEATS + GAP_MIN);
+    if (row_start.size() != 4 || row_start_page[0] != 0 || row_start_page[1] != 1 ||
+        row_start_page[2] != 1 || row_start_page[3] != 1)
+      fail($sformatf("row passes of A to D started on pages%s, expected 0 1 1 1", page_list()));
+    cut_addr    = {row_start_page[0], 16'd0};
+    cut_armed   = 1;
+    reuse_armed = 1;
+    wait_until(mark[3] + SUBFRAME_BEATS - 2000);
+    status_expect(0, "at the end of D");
+
+    // First field word of E
+    wait_start(tag[4]);
+    mark[4] = start_of(tag[4]);
+    note($sformatf("frame marks of A to E at cycles %0d %0d %0d %0d %0d", mark[0], mark[1],
+                   mark[2], mark[3], mark[4]));
+    while (reuse_at < 0 && longint'(cycle) < mark[4] + 2 * GAP_MIN) @(posedge clk);
+    #0.02;
+    if (reuse_at < 0) begin
+      fail($sformatf("no field word of E on page %0d by %0d cycles after its frame mark",
+                     cut_addr[16], 2 * GAP_MIN));
+      return;
+    end
+    if (row_start.size() != 5 || row_start_page[4] != cut_addr[16])
+      fail($sformatf("row passes of A to E started on pages%s, expected 0 1 1 1 0", page_list()));
+
+    // The case needs A still reading its page
+    if (reuse_order < 0 || reuse_order >= 65535) begin
+      fail($sformatf("the reader was not in the pass of A at the first field word of E (%s %0d)",
+                     "last request index", reuse_order));
+      return;
+    end
+    note($sformatf("first field word of E at cycle %0d, pass of A at stripe %0d with %0d %s",
+                   reuse_at, reuse_order / 1024, reuse_order + 1,
+                   "of its 65,536 read requests made"));
+
+    // Only the requests already queued still go out
+    while (late_open && late_reads <= GUARD_READS && longint'(cycle) < reuse_at + GUARD_WINDOW)
+      @(posedge clk);
+    #0.02;
+    note($sformatf("%0d read requests of page %0d after the first field word of E", late_reads,
+                   cut_addr[16]));
+    if (late_reads > GUARD_READS)
+      fail($sformatf("%0d read requests of page %0d after the first field word of E, at most %0d",
+                     late_reads, cut_addr[16], GUARD_READS));
+    else if (late_open)
+      fail($sformatf("no read request of page %0d within %0d cycles of the first field word of E",
+                     !cut_addr[16], GUARD_WINDOW));
+    u_memory.read_mode = READ_RANDOM;
+    status_take(ALL_STATUS, COL_DISCARD, "after the first field word of E");
+
+    // Columns of A already read whole, up to the first word of D
+    cut_least = injected("cut") ? 0 : CUT_LEAST;
+    cut_most  = injected("cut") ? 16 : CUT_MOST;
+    while (cut_open && cut_words <= cut_most && longint'(cycle) < reuse_at + HOLO_WINDOW)
+      @(posedge clk);
+    #0.02;
+    note($sformatf("hologram of A has %0d words, %0d of them after the first field word of E",
+                   u_holo.words[entry[0]], cut_words));
+    if (cut_words > cut_most)
+      fail($sformatf("%0d words of A already after the first field word of E, expected %0d to %0d",
+                     cut_words, cut_least, cut_most));
+    else if (cut_open)
+      fail($sformatf("no hologram of D within %0d cycles of the first field word of E",
+                     HOLO_WINDOW));
+    else if (cut_words < cut_least)
+      fail($sformatf("%0d words of A after the first field word of E, expected %0d to %0d",
+                     cut_words, cut_least, cut_most));
+    else if (u_holo.words[entry[0]] >= HOLO_WORDS)
+      fail("hologram of A not ended early");
+
+    // Holograms of D and E whole
+    wait_words(entry[1], HOLO_WORDS, reuse_at + SUBFRAME_BEATS + 40000);
+    wait_words(entry[2], HOLO_WORDS, mark[4] + 2 * SUBFRAME_BEATS + 40000);
+    status_expect(0, "at the end");
+  endtask
+
+  // --------------------------------------------------------------------------
   // Sequencing
   // --------------------------------------------------------------------------
   initial begin
@@ -1558,6 +1737,7 @@ module cgh_tb;
       "slow_core":    run_slow_core();
       "reset_stream": run_reset_stream();
       "pass_phase":   run_pass_phase();
+      "page_guard":   run_page_guard();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

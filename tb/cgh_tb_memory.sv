@@ -37,6 +37,10 @@ module cgh_tb_memory
   // at 32 or more
   int          ready_phase  = 0;
 
+  // READ_SPACED takes a request only in cycles that are a multiple of
+  // read_spacing. Above 7 that rate is beyond the contract.
+  int          read_spacing = 24;
+
   // Row order of the field words
   int          lanes        = 2;
 
@@ -215,6 +219,7 @@ module cgh_tb_memory
       READ_FAST:   return 1'b1;
       READ_WORST:  return wait_count >= 6;
       READ_RANDOM: return wait_count >= 6 || random32() % 3 == 0;
+      READ_SPACED: return next_cycle % read_spacing == 0;
       default:     return (next_cycle % 1024) < 64;
     endcase
   endfunction
@@ -224,6 +229,7 @@ module cgh_tb_memory
       READ_FAST:   return random_range(1, 6);
       READ_WORST:  return 400;
       READ_RANDOM: return random32() % 4 == 0 ? random_range(300, 400) : random_range(1, 300);
+      READ_SPACED: return random_range(100, 300);
       default:     return random_range(300, 1200);
     endcase
   endfunction

@@ -40,7 +40,7 @@ package cgh_tb_pkg;
   // Field memory behaviour
   // --------------------------------------------------------------------------
   typedef enum int {WRITE_ALWAYS, WRITE_RANDOM, WRITE_WORST} write_mode_t;
-  typedef enum int {READ_FAST, READ_WORST, READ_RANDOM, READ_SLOW} read_mode_t;
+  typedef enum int {READ_FAST, READ_WORST, READ_RANDOM, READ_SLOW, READ_SPACED} read_mode_t;
 
   // --------------------------------------------------------------------------
   // Run state

@@ -31,6 +31,7 @@ runs=(
   "+test=slow_core +seed=8 +core_ns=20.0"
   "+test=reset_stream +seed=9"
   "+test=pass_phase +seed=10"
+  "+test=page_guard +seed=11"
 )
 if [ $# -gt 0 ]; then
   runs=("$@")
