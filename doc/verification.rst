@@ -20,8 +20,8 @@ word with the model's case at its address.
 
 The runs are listed below, as ``designs/cgh.json`` gives them to the sign-off
 command. The cycle counts are those of the runs on the RTL of ``cee4304``
-(``tb/run.sh``). ``page_guard`` has no count yet, because the RTL of
-``88f68bd`` fails it at cycle 1,058,018.
+(``tb/run.sh``), except that of ``page_guard``, which is from the RTL of
+``a084ca5``. The RTL of ``88f68bd`` fails ``page_guard`` at cycle 1,058,018.
 
 ================================ ========== ===============================================
 Run                              Cycles     Checks
@@ -83,7 +83,7 @@ Run                              Cycles     Checks
                                             free. The RTL of ``319c8a8`` failed it with
                                             525,312 cycles, an idle block between the
                                             passes.
-``page_guard``                              five subframes with reads taken once in 24
+``page_guard``                   2,114,254  five subframes with reads taken once in 24
                                             cycles and answered 100 to 300 cycles later.
                                             A complete one on page 0 is followed by two
                                             discarded on page 1 (a second frame mark at
