@@ -21,7 +21,7 @@ word with the model's case at its address.
 The runs are listed below, as ``designs/cgh.json`` gives them to the sign-off
 command. The cycle counts are those of the runs on the RTL of ``cee4304``
 (``tb/run.sh``), except that of ``page_guard``, which is from the RTL of
-``a084ca5``. The RTL of ``88f68bd`` fails ``page_guard`` at cycle 1,058,018.
+``a084ca5``.
 
 ================================ ========== ===============================================
 Run                              Cycles     Checks
