@@ -71,6 +71,8 @@ Run   Record                      Stage        WNS (ps)  TNS (ps) Hold     Overf
 36    ``signoff-13.rst``          fill, GDS    +47.1     0        +6.2     0          0     23,470               133,641 + 814,209 fillers
 37    ``signoff-14.rst``          sign-off     +50.4     0        +3.0     --         0     23,470               133,641 + 814,209 fillers
 38    ``signoff-14.rst``          sign-off     +37.2     0        +24.6    --         0     165                  1,607 + 2 engines
+39    ``rtl-6.rst``               fill, GDS    +14.4     0        +5.6     0          0     23,382               132,860 + 817,476 fillers
+39    ``rtl-6.rst``               sign-off     +19.7     0        +3.4     --         --    23,382               132,860 + 817,476 fillers
 ===== =========================== ============ ========= ======== ======== ========== ===== ==================== ==================
 
 The synthesis slack is the synthesis tool's estimate with ideal clocks and
@@ -129,4 +131,6 @@ engine's part of ``make signoff`` of ``cee4304`` on the same layout, which
 failed only its clocks check, and run 36 a trial of the tree stage of
 ``e43c4f3`` that mends it, on the same synthesized netlist. Runs 37 and 38
 are ``make signoff`` of ``4bfc8b3``, release 1.2, whose layout equals run
-36's by checksum, and both levels signed off.
+36's by checksum, and both levels signed off. Run 39 is a trial of
+``a084ca5``, the subframe ids of ``rtl-6.rst``, with ``signoff run --only
+slack,electrical``.
