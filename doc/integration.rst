@@ -59,15 +59,15 @@ the model's cell delays by 5% as it does its own cells.
 ``make check-liberty`` times the routed engine flat and its model under the
 same constraints in each mode and at each corner, and compares the setup and
 hold slack of every port at each of its clocks, against a limit of 10 ps.
-The worst differences on the layout of run 37 are given below (release 1.1,
-run 32: 0.74, 0.54 and 0.42 ps in both modes).
+The worst differences on the layout of run 40 are given below (release 1.2,
+run 37: 0.64, 0.39 and 0.33 ps).
 
 ====== ============== ==============
 Corner Functional     Shift
 ====== ============== ==============
-SS     0.64 ps        0.64 ps
-TT     0.39 ps        0.39 ps
-FF     0.33 ps        0.32 ps
+SS     0.62 ps        0.62 ps
+TT     0.57 ps        0.57 ps
+FF     0.32 ps        0.36 ps
 ====== ============== ==============
 
 2. Placement and Abutment
@@ -97,21 +97,22 @@ it.
 ====== ================== ===================== =====================
 Corner ``clk`` mean (ps)  ``cfg_clk`` mean (ps) ``clk`` insertion (ps)
 ====== ================== ===================== =====================
-SS     259.7              73.5                  336.1 (limit 380)
-TT     198.7              56.4                  --
-FF     164.8              47.1                  215.7
+SS     263.7              86.5                  316.5 (limit 380)
+TT     200.8              65.9                  --
+FF     165.6              54.7                  198.5
 ====== ================== ===================== =====================
 
 The Liberty models hold the insertion as clock tree path arcs of the clock
-pins. The skew of ``clk`` is 58.9 ps at SS and 45.3 ps at FF, and the skew
-between the west and east stream registers 9.5 ps at SS and 8.9 ps at FF
-(run 37, ``make check-clock``). Release 1.1's layout (run 32) had a mean
-``clk`` arrival of 267.2 ps at SS, 206.2 ps at TT and 172.1 ps at FF, and a
-mean ``cfg_clk`` arrival of 85.3, 64.5 and 52.9 ps. A chip that takes release
-1.2 in place of 1.1 therefore moves the registers that it balances against
-the engine's by 7.3 to 7.5 ps earlier on ``clk`` and 5.8 to 11.8 ps earlier
-on ``cfg_clk``, or keeps them and spends that much of its margin. The tree stage sizes the stream registers'
-leaves to hold that skew, because hold across an abutted joint rests on it.
+pins. The skew of ``clk`` is 38.1 ps at SS and 25.7 ps at FF, and the skew
+between the west and east stream registers 10.1 ps at SS and 5.6 ps at FF
+(run 40, ``make check-clock``). Release 1.2's layout (run 37) had a mean
+``clk`` arrival of 259.7 ps at SS, 198.7 ps at TT and 164.8 ps at FF, and a
+mean ``cfg_clk`` arrival of 73.5, 56.4 and 47.1 ps. A chip that takes release
+1.3 in place of 1.2 therefore moves the registers that it balances against
+the engine's by 0.8 to 4.0 ps later on ``clk`` and 7.6 to 13.0 ps later on
+``cfg_clk``, or keeps them and spends that much of its margin. The tree
+stage sizes the stream registers' leaves to hold the stream skew, because
+hold across an abutted joint rests on it.
 
 4. Port Budgets
 ===============
@@ -135,8 +136,8 @@ A level above times these budgets against a virtual clock that arrives with
 the engine's registers: its own clock path to the engine's clock pin plus
 the mean arrival of section 3. The joint level ``cgh_pair`` does so with
 virtual clocks ``clk`` and ``cfg_clk`` at the branch to each copy plus the
-engine's arrival, both measured by its layout at each corner (368.7 ps for
-``clk`` at SS in run 38, of which 109.0 ps is the branch), while its real
+engine's arrival, both measured by its layout at each corner (376.3 ps for
+``clk`` at SS in run 41, of which 112.6 ps is the branch), while its real
 trees are ``clk_pair`` and ``cfg_clk_pair`` (spec section 11). Timed from
 the clock pin instead, every budget would lose the engine's insertion.
 
@@ -154,19 +155,19 @@ its mode with their reasons, and times every port against a virtual clock
 register at the file's corner. The early arrival is the minimum latency and
 the late arrival the maximum, as the flow counts them. The latencies of both
 modes are the same and are given below, from ``make handoff`` on the layout
-of run 37.
+of run 40.
 
 ====== ========================= =========================
 Corner ``clk_io`` min/max (ps)   ``cfg_clk_io`` min/max (ps)
 ====== ========================= =========================
-SS     245.1 / 291.6             74.2 / 90.8
-TT     185.5 / 220.3             56.9 / 69.0
-FF     158.2 / 187.3             46.1 / 55.5
+SS     256.2 / 304.7             88.0 / 105.2
+TT     183.9 / 214.5             66.3 / 78.9
+FF     157.6 / 186.7             54.2 / 64.3
 ====== ========================= =========================
 
-The midpoint of each pair lies between 3.7 and 9.0 ps above the mean in
-the ``cgh_CORNER.arrival.tcl`` file of the same corner (for ``clk`` at SS,
-268.4 against 259.7 ps). The arrival files are written without a
+The midpoint of each pair lies between 1.6 ps below and 16.8 ps above the
+mean in the ``cgh_CORNER.arrival.tcl`` file of the same corner (for ``clk``
+at SS, 280.5 against 263.7 ps). The arrival files are written without a
 driving cell, as the Liberty models are, while the constraints drive the
 clock pins through the driving cell of every input, and the reference
 register is the one nearest the mean over all three corners together, not at
@@ -176,7 +177,7 @@ the constraints as they stand.
 
 The flow's check of an output removes the clock path that the launching
 register shares with the reference register (clock reconvergence
-pessimism, 3.8 to 39.0 ps on run 37's layout). A virtual clock shares no
+pessimism, 3.2 to 22.5 ps on run 40's layout). A virtual clock shares no
 path, so each output whose worst path carries such a credit has its own
 delay in a last section of the file: the maximum delay less the credit and the minimum
 delay plus it. The chip sees no such credit between its own registers and
@@ -193,7 +194,7 @@ refuses a file that names a path, tool, helper or flow variable. Its negative
 cases are a copy of the SS functional file that sources the helper, and one
 whose ``clk_io`` has no latency (budgets counted from the clock pin), and both
 fail. The worst differences are below, the same on the layout of run 24
-(run 28) and on those of runs 29, 32 and 37.
+(run 28) and on those of runs 29, 32, 37 and 40.
 
 ====== ============== ==============
 Corner Functional     Shift
@@ -214,9 +215,9 @@ level shows (spec section 11). The static drop inside the engine is held to
 1% of the supply and the chip's grid has the remaining 2%. The sign-off's
 drop counts each macro at its Liberty power at the workload plus the
 specification's 3.0 mW (256x256) or 1.0 mW (two-port), which is 7.0 and at
-most 3.1 mW, and the engine at 173.6 mW (run 37's workload). The joint level
+most 3.1 mW, and the engine at 172.4 mW (run 40's workload). The joint level
 still counts each copy at release 1.0's 262.6 mW, so its drop of 1.42% (run
-38) rests on release 1.0's currents, which are higher.
+41) rests on release 1.0's currents, which are higher.
 
 The sign-off's analysis takes a hardened block's current at its centre line,
 on every supply pin. The chip's M8 must therefore stand close to the engine's
@@ -229,18 +230,17 @@ um and 72 M9 straps of each net over the pair.
 
 Every flip-flop is a scan flip-flop. The 17 chains, stitched along the clock
 tree so that neighbours in a chain mostly share a clock driver, are listed
-below as the layout of release 1.2 (runs 36 and 37, equal by checksum)
-holds them. ASAP7's scan flip-flop passes its
-inverted output on, so a chain of an odd number of flip-flops gives its
+below as the layout of release 1.3 (run 40) holds them. ASAP7's scan
+flip-flop passes its inverted output on, so a chain of an odd number of flip-flops gives its
 ``scan_in`` bit inverted at ``scan_out``.
 
-=============== ============= ========== ==============
-Chains          Clock         Length     ``scan_out``
-=============== ============= ========== ==============
-0 to 6, 8 to 14 ``clk``       2,363      inverted
-7, 15           ``clk``       2,364      true
-16              ``cfg_clk``   155        inverted
-=============== ============= ========== ==============
+============================== ============= ========== ==============
+Chains                         Clock         Length     ``scan_out``
+============================== ============= ========== ==============
+0, 2, 4, 6, 9, 11, 13          ``clk``       2,371      inverted
+1, 3, 5, 7, 8, 10, 12, 14, 15  ``clk``       2,372      true
+16                             ``cfg_clk``   155        inverted
+============================== ============= ========== ==============
 
 The package's chain report (``scan_chains.rpt``) gives the same for each
 chain, with its first and last flip-flop. ``make check-scan`` shifts a
@@ -279,14 +279,14 @@ below, and the synchronized reset is synchronous from there on, so the chip
 may assert and release the pins at any time. The table gives the engine's
 own part of each path at SS, from the pin through the setup time of the
 first stage, as ``make reset-paths`` times it on the extracted layout of
-release 1.2 (run 36, equal to run 37 by checksum).
+release 1.3 (run 39, equal to run 40 by checksum).
 
 ============== =============================== =========== ===============
 Pin            First stage                     Clock       Engine's part
 ============== =============================== =========== ===============
-``rst_n``      ``u_reset_core.stage[0]``       ``clk``     49.4 ps
-``cfg_rst_n``  ``u_reset_cfg_core.stage[0]``   ``clk``     60.3 ps
-``cfg_rst_n``  ``u_reset_cfg.stage[0]``        ``cfg_clk`` 61.9 ps
+``rst_n``      ``u_reset_core.stage[0]``       ``clk``     55.5 ps
+``cfg_rst_n``  ``u_reset_cfg_core.stage[0]``   ``clk``     54.0 ps
+``cfg_rst_n``  ``u_reset_cfg.stage[0]``        ``cfg_clk`` 55.5 ps
 ============== =============================== =========== ===============
 
 In both modes the engine's constraints bound each reset path to one core
@@ -296,7 +296,7 @@ asynchronous input has no hold requirement. The chip must keep this bound
 over the whole path from its own reset source to the first stage. It
 constrains its part to each pin in the same way, with
 ``set_max_delay -ignore_clock_latency`` and ``set_false_path -hold``, and
-with a bound of at most 627 ps, which is 689.6 ps less the largest part
+with a bound of at most 634 ps, which is 689.6 ps less the largest part
 inside the engine.
 
 The models of both modes carry no hold arc for the resets. They do carry a
@@ -324,14 +324,14 @@ needed before it (interface section 5.3).
 8. Open Items
 =============
 
-Release 1.2 passed a whole sign-off at the engine and the joint level in
-the ``make signoff`` from a clean checkout of runs 37 and 38, with every
+Release 1.3 passed a whole sign-off at the engine and the joint level in
+the ``make signoff`` from a clean checkout of runs 40 and 41, with every
 check of the project passing and without the release bars. Its margins
-that the chip should know are hold at FF, +3.0 ps in both modes at a
-stripe-buffer macro's enable pin inside the engine, and setup at SS, +50.4
-ps inside the engine. The joint level's sign-off gave setup +37.2 ps at SS
-and hold +24.6 ps at FF at its ports. The figures of sections 3 to 7 are
-those of release 1.2's layout.
+that the chip should know are hold at FF, +3.4 ps in both modes at a
+stripe-buffer macro's address pin inside the engine, and setup at SS, +19.7
+ps inside the engine. The joint level's sign-off gave setup +15.8 ps at SS,
+at the output ``c0_ctw_data[101]``, and hold +23.7 ps at FF at its ports.
+The figures of sections 3 to 7 are those of release 1.3's layout.
 
 Timing to and from the macros and the macros' share of power and drop rest
 on their abstract, typical-only models and are estimates. The sign-off's

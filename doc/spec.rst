@@ -594,9 +594,9 @@ macro.
 9.1 Power Grid
 --------------
 
-The engine takes 173.6 mW at the workload (run 37), against 224.2 mW before
+The engine takes 172.4 mW at the workload (run 40), against 224.2 mW before
 the register-file clocks were gated (run 29) and 263.8 mW before the word
-delay lines (run 10). That is 248 mA on each rail at 0.7 V, and the engine's
+delay lines (run 10). That is 246 mA on each rail at 0.7 V, and the engine's
 share of the drop is 1%, or 7.0 mV from the M7 pins to any supply pin. The
 sign-off's drop adds the figures above to each macro's Liberty power at the
 workload (2.1 mW for a two-port macro of a row pipeline, 4.0 mW for a
@@ -646,8 +646,9 @@ two-port macro and 2.0 mV at the 256x256 macros. On run 16's layout (run
 With the word delay lines (run 29) it is 0.61% on VDD and 0.66% on VSS, 4.3
 mV at a twiddle register and 4.6 mV at a clock buffer. With the gated
 register-file clocks (run 32) it is 0.66% on VDD and 0.67% on VSS, 4.6 and
-4.7 mV at clock buffers, and on release 1.2's layout (run 37) 0.75% on VDD
-and 0.71% on VSS, 5.3 and 5.0 mV at clock buffers.
+4.7 mV at clock buffers, on release 1.2's layout (run 37) 0.75% on VDD and
+0.71% on VSS, 5.3 and 5.0 mV at clock buffers, and on release 1.3's layout
+(run 40) 0.68% on each rail, 4.7 mV at clock buffers.
 
 Full scan replaces every flip-flop. Sixteen chains serve ``clk`` and one serves
 ``cfg_clk``. Clock gates are ASAP7 ICG cells with their test enable on

@@ -19,9 +19,8 @@ checks of every protocol rule of the datasheet on the engine's side, the
 word with the model's case at its address.
 
 The runs are listed below, as ``designs/cgh.json`` gives them to the sign-off
-command. The cycle counts are those of the runs on the RTL of ``cee4304``
-(``tb/run.sh``), except that of ``page_guard``, which is from the RTL of
-``a084ca5``.
+command. The cycle counts are those of the runs on the RTL of ``a084ca5``
+(``tb/run.sh``).
 
 ================================ ========== ===============================================
 Run                              Cycles     Checks
@@ -98,10 +97,10 @@ Run                              Cycles     Checks
                                             holograms whole (F of 3 and 4).
 ================================ ========== ===============================================
 
-The sign-off command's last bench run (run 37) gave ``bench_subframe_cycles``
-of 524,288, and 59 s of simulation for all ten runs. That is over its 40 s
+The sign-off command's last bench run (run 40) gave ``bench_subframe_cycles``
+of 524,288, and 110 s of simulation for all eleven runs. That is over its 40 s
 guideline, because each run but the reset sweeps and ``slow_core`` needs one
-or two full subframes.
+to four full subframes.
 
 2. Coverage and Mutants
 =======================
@@ -110,7 +109,7 @@ All runs together reach the 90% bars of line and branch coverage
 (``signoff run --only coverage``). The twiddle saturation of stages 1 to 3
 is not reached, because no input in the symmetric range can reach it.
 
-The mutants checks of sign-off runs 32 and 37 each caught 29 of the 30 mutants drawn over
+The mutants checks of sign-off runs 32, 37 and 40 each caught 29 of the 30 mutants drawn over
 all modules (bar 26) and 19 of the 20 in control logic (bar 14). Mutant 22,
 which survived in runs 17 and 29 as an inverted write clock of a register
 file, now falls on the clock input of that pin's gate and was caught. The
@@ -177,28 +176,29 @@ Check                          What passes                                  Seen
                                                                             against the wrong COLOR)
 ============================== ============================================ ======================================
 
-The figures of these checks on the layouts of runs 37 and 38, release 1.2,
+The figures of these checks on the layouts of runs 40 and 41, release 1.3,
 are given below, from its ``make signoff``, where every check and its
-negative case passed. Release 1.1's figures, from runs 32 and 33, are in
+negative case passed. Release 1.2's figures, from runs 37 and 38, are in
+``runs/signoff-14.rst``, release 1.1's, from runs 32 and 33, in
 ``runs/signoff-12.rst`` and release 1.0's, on the layouts of runs 16 and 18,
-in ``runs/signoff-10.rst``. Both releases' ``make signoff`` passed every
+in ``runs/signoff-10.rst``. Those releases' ``make signoff`` passed every
 check as well.
 
 ======================= ================================================================
 Check                   Result
 ======================= ================================================================
 ``check-scan``          17 chains, 128 bits each
-``check-clock``         insertion 336.1 ps, skew 58.9 ps, stream skew 9.5 ps at SS
+``check-clock``         insertion 316.5 ps, skew 38.1 ps, stream skew 10.1 ps at SS
 ``check-pins``          51 pairs match, 849 pins agree between LEF and DEF
-``check-vt``            SLVT 6.83% of 133,625 cells
-``check-liberty``       worst difference 0.64 ps (SS), 0.39 ps (TT), 0.33 ps (FF) in
-                        both modes
+``check-vt``            SLVT 5.80% of 132,860 cells
+``check-liberty``       worst difference 0.62 ps (SS), 0.57 ps (TT), 0.32 ps (FF,
+                        functional) and 0.36 ps (FF, shift)
 ``check-handoff``       worst difference 0.01 ps at every corner in both modes
 ``equiv``               the filled netlist equals the RTL (``scan_en`` at 0)
 ``pair-equiv``          the pair's netlist equals its RTL
-``check-flat``          worst setup +37.8 ps at SS, hold +6.2 ps at FF; joint setup
-                        +325.1 ps at SS, joint hold +62.8 ps at FF, joint skew 11.4 ps
-                        at SS and 10.3 ps at FF
+``check-flat``          worst setup +14.4 ps at SS, hold +5.6 ps at FF; joint setup
+                        +327.5 ps at SS, joint hold +68.2 ps at FF, joint skew 12.8 ps
+                        at SS and 7.9 ps at FF
 ``check-units``         the FFT, sample delay, register-file gate, front-end and
                         corner-turn benches (in CI)
 ======================= ================================================================
@@ -322,20 +322,20 @@ accessed. The gate bench counts those edges, but no bench now shows that
 the delays ignore a macro's output between reads.
 
 Sign-off's register correspondence of the synthesized netlist against the
-RTL (its ``rtl`` check) leaves 50 of its 117,663 compare points (run 37,
-62 of 117,660 in run 32, 53 of 117,644 in run 29 and 47 of 114,044 in run
-24), high product bits of
-the column pipelines' twiddle multipliers (for example
+RTL (its ``rtl`` check) leaves 59 of its 118,068 compare points (run 40,
+50 of 117,663 in run 37, 62 of 117,660 in run 32, 53 of 117,644 in run 29
+and 47 of 114,044 in run 24), high product and sum bits of the row and
+column pipelines' twiddle multipliers (for example
 ``u_corner_turn.u_col_fft_l0.g_stage[1].g_twiddle.u_twiddle.high_rr[10]`` and
-``high_rr[9]``), to 64 random runs of 20,000 cycles, which found no
+``u_row_fft_l0.g_stage[2].g_twiddle.u_twiddle.high_rr[9]``), to 64 random runs of 20,000 cycles, which found no
 difference. Those bits are not proved register by register. Three other
-checks reach them, each in runs 24, 29, 32 and 37 and in full. The project's own
+checks reach them, each in runs 24, 29, 32, 37 and 40 and in full. The project's own
 equivalence proof of the filled netlist against the RTL (``make equiv``)
 compares every output and macro pin, 456 and 3,296, over all cycles and left
 no point open, so a wrong high bit that reached an output or a stripe-buffer
 write would have failed it. Sign-off's ``equiv`` check proves every
 register of the final netlist equal to the synthesized one. The testbench's
-ten runs compare every hologram word against the model on the RTL, and in
+eleven runs compare every hologram word against the model on the RTL, and in
 ``make signoff`` on the synthesized and final netlists from four starts
 each. A difference in those bits that never reaches an output or a macro pin
 would pass all three. The Liberty check compares each arc at one slew

@@ -117,6 +117,7 @@ The flow's worst setup paths are now in the row twiddle multipliers of
 stage 3, where the capture flop's clock arrives about 40 ps before the
 launch flop's. The units that carry the id have their worst flow paths at
 +39.5 ps (writer), +59.9 ps (reader) and +61.5 ps (column control).
+The release run on this layout is recorded in ``signoff-15.rst``.
 
 5. Not Checked
 ==============

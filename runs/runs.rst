@@ -73,6 +73,8 @@ Run   Record                      Stage        WNS (ps)  TNS (ps) Hold     Overf
 38    ``signoff-14.rst``          sign-off     +37.2     0        +24.6    --         0     165                  1,607 + 2 engines
 39    ``rtl-6.rst``               fill, GDS    +14.4     0        +5.6     0          0     23,382               132,860 + 817,476 fillers
 39    ``rtl-6.rst``               sign-off     +19.7     0        +3.4     --         --    23,382               132,860 + 817,476 fillers
+40    ``signoff-15.rst``          sign-off     +19.7     0        +3.4     --         0     23,382               132,860 + 817,476 fillers
+41    ``signoff-15.rst``          sign-off     +15.8     0        +23.7    --         0     165                  1,607 + 2 engines
 ===== =========================== ============ ========= ======== ======== ========== ===== ==================== ==================
 
 The synthesis slack is the synthesis tool's estimate with ideal clocks and
@@ -133,4 +135,6 @@ failed only its clocks check, and run 36 a trial of the tree stage of
 are ``make signoff`` of ``4bfc8b3``, release 1.2, whose layout equals run
 36's by checksum, and both levels signed off. Run 39 is a trial of
 ``a084ca5``, the subframe ids of ``rtl-6.rst``, with ``signoff run --only
-slack,electrical``.
+slack,electrical``. Runs 40 and 41 are ``make signoff`` of ``e970f86``,
+release 1.3, whose layout equals run 39's by checksum, and both levels
+signed off.
